@@ -10,7 +10,7 @@ SIGNOFF_THREADS ?= 8
 include flow/flow.mk
 include flow/layout_checks.mk
 
-.PHONY: all schedule cases bench bench-multipliers mutants early picture scan-shift scan-shift-cases signoff ci clean
+.PHONY: all schedule cases bench bench-multipliers mutants early picture routed-picture scan-shift scan-shift-cases signoff ci clean
 
 all: place
 
@@ -36,11 +36,17 @@ mutants:
 early: $(FLOW_BUILD)/4_place.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_BUILD)/4_place.odb --out build/signoff/early
 
-# Picture of the placed database for runs/
-picture: $(FLOW_BUILD)/4_place.odb
-	echo "read_db $(FLOW_BUILD)/4_place.odb; write_def $(FLOW_BUILD)/4_place.def" > $(FLOW_BUILD)/write_def.tcl
+# Picture of a database for runs/: the placed one, or PICTURE_STAGE=6_final
+PICTURE_STAGE ?= 4_place
+picture: $(FLOW_BUILD)/$(PICTURE_STAGE).odb
+	echo "read_db $<; write_def $(FLOW_BUILD)/$(PICTURE_STAGE)_picture.def" > $(FLOW_BUILD)/write_def.tcl
 	$(OPENROAD) -no_init -no_splash -exit $(FLOW_BUILD)/write_def.tcl
-	klayout -zz -r scripts/layout_picture.py -rd source=$(FLOW_BUILD)/4_place.def -rd picture=$(FLOW_BUILD)/4_place.png
+	klayout -zz -r scripts/layout_picture.py -rd source=$(FLOW_BUILD)/$(PICTURE_STAGE)_picture.def \
+	  -rd picture=$(FLOW_BUILD)/$(PICTURE_STAGE).png
+
+# Picture of the routed block from its GDS, metals met1 to met4
+routed-picture: $(FLOW_BUILD)/6_final.gds
+	klayout -zz -r scripts/routed_picture.py -rd gds=$< -rd picture=$(FLOW_BUILD)/6_final.png
 
 # Scan shift through every chain of a database's netlist
 NETLIST_DB ?= $(FLOW_BUILD)/6_final.odb
@@ -132,11 +138,12 @@ four-state-cases:
 # simulation checks on the result; every check runs, and any failure fails the target.
 OWN_CHECKS = manufacturability clock-skew clock-slew utilization scan-shift latency four-state
 
-signoff: $(FLOW_BUILD)/6_final.gds $(SRAM_ANTENNA_LEF)
+# The layout checks read the wires extracted from the final layout.
+signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.spef $(SRAM_ANTENNA_LEF)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check CHECK_SPEF=$(FLOW_BUILD)/6_final.spef || { echo "$$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -20,13 +20,22 @@ foreach obstruction [$block getObstructions] {
   if {[$box getTechLayer] eq $met4} { lappend reserved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
 }
 set spacing [$met4 getSpacing]
+# The obstructions are thin vertical strips; sorted by their west edge, each fill shape
+# is compared only with those whose west edge lies west of its own east edge.
+set reserved [lsort -integer -index 0 $reserved]
+set west_edges [lmap box $reserved {lindex $box 0}]
+set widest 0
+foreach box $reserved { set widest [expr {max($widest, [lindex $box 2] - [lindex $box 0])}] }
 set removed 0
+set met4_fills 0
 foreach fill [$block getFills] {
   if {[$fill getTechLayer] ne $met4} continue
-  set shape [odb::Rect]
-  $fill getRect $shape
-  foreach box $reserved {
-    lassign $box x0 y0 x1 y1
+  incr met4_fills
+  set shape [$fill getRect]
+  set last [lsearch -integer -bisect $west_edges [expr {[$shape xMax] + $spacing - 1}]]
+  for {set i $last} {$i >= 0} {incr i -1} {
+    lassign [lindex $reserved $i] x0 y0 x1 y1
+    if {$x0 + $widest < [$shape xMin] - $spacing} break
     if {[$shape xMax] + $spacing > $x0 && [$shape xMin] - $spacing < $x1 &&
         [$shape yMax] + $spacing > $y0 && [$shape yMin] - $spacing < $y1} {
       odb::dbFill_destroy $fill
@@ -35,7 +44,7 @@ foreach fill [$block getFills] {
     }
   }
 }
-puts "met4 fill shapes removed from reserved tracks: $removed"
+puts "met4 fill shapes: $met4_fills, removed from reserved tracks: $removed"
 
 write_db $build/6_final.odb
 write_def $build/6_final.def

@@ -32,7 +32,7 @@ STAGE = $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn place cts grt route final gds views flow-ci flow-check flow-check-cases flow-clean
+.PHONY: synth floorplan pdn place cts grt route final spef gds views flow-ci flow-check flow-check-cases flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -42,6 +42,7 @@ cts: $(FLOW_BUILD)/5_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 final: $(FLOW_BUILD)/6_final.odb
+spef: $(FLOW_BUILD)/6_final.spef
 gds: $(FLOW_BUILD)/6_final.gds
 
 # Run-time SRAM Liberty
@@ -87,6 +88,9 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb flow/final.tcl $(FILL_RULES)
 	$(STAGE) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
+
+$(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb flow/extract.tcl
+	$(STAGE) -log $(FLOW_BUILD)/logs/6_extract.log flow/extract.tcl
 
 # GDS
 # KLayout reads the LEF paths of its technology file relative to the DEF, so the copy
