@@ -62,6 +62,11 @@ module nsd_whiten_qr
     return VALUE_READY[SETTING][value];
   endfunction
 
+  // taps of a value's delay line; every line has at least the first
+  function automatic int value_depth(int value);
+    return VALUE_TAPS[SETTING][value] > 1 ? VALUE_TAPS[SETTING][value] : 1;
+  endfunction
+
   function automatic int tap(int value, int cycle);
     return (cycle - value_ready(value)) / INTERVAL;
   endfunction
@@ -145,16 +150,31 @@ module nsd_whiten_qr
   endfunction
 
   // held values
+  // Each value's delay line is a packed register of its own taps, and held[][] only
+  // reads them out. Written as one unpacked array, the line became a memory, which the
+  // flow's synthesis and sign-off's RTL reading flattened into different words, so that
+  // the sign-off RTL check could not pair its registers (run R07).
   logic [15:0] fresh [VALUES];
   logic [15:0] held [VALUES][TAPS_MAX];
 
   for (genvar value = 0; value < VALUES; value++) begin : delay_line
+    localparam int DEPTH = value_depth(value);
+    logic [DEPTH-1:0][15:0] taps;
+
     always_ff @(posedge clk) begin
       if (phase == phase_of(value_ready(value) - 1)) begin
-        held[value][0] <= fresh[value];
-        for (int index = 1; index < VALUE_TAPS[SETTING][value]; index++) begin
-          held[value][index] <= held[value][index - 1];
+        taps[0] <= fresh[value];
+        for (int index = 1; index < DEPTH; index++) begin
+          taps[index] <= taps[index - 1];
         end
+      end
+    end
+
+    for (genvar index = 0; index < TAPS_MAX; index++) begin : read_out
+      if (index < DEPTH) begin : tap
+        assign held[value][index] = taps[index];
+      end else begin : unused
+        assign held[value][index] = '0;
       end
     end
   end
@@ -244,9 +264,14 @@ module nsd_whiten_qr
         end
       end
 
+      // A register of the unit's own, for the same reason as the delay lines
+      logic signed [16:0] shifted_q;
+
       always_ff @(posedge clk) begin
-        shifted[unit] <= shift_saturate(product[unit], amount);
+        shifted_q <= shift_saturate(product[unit], amount);
       end
+
+      assign shifted[unit] = shifted_q;
 
       assign scaled[unit] = round_half(21'(shifted[unit]));
     end

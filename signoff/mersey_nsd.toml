@@ -9,7 +9,7 @@ stage = "6_final"
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/$stage.odb"
-gds = "build/flow/6_final.gds"
+gds = "build/flow/$stage.gds"
 
 [[mode]]
 name = "func"
