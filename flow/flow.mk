@@ -6,8 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 OPENROAD ?= openroad
 FLOW_THREADS ?= 8
-# Detailed routing is most of the flow's time and scales with threads.
+# Detailed routing is most of the flow's time and scales with threads; ROUTE_END_ITER
+# bounds its search rounds (flow/route.tcl, 20 when empty).
 ROUTE_THREADS ?= 12
+ROUTE_END_ITER ?=
 
 RTL_PACKAGES = rtl/nsd_pkg.sv rtl/nsd_schedule_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
@@ -26,7 +28,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 # An empty side lets the floorplan size the outline from the synthesized area.
 FLOORPLAN_SIDE ?=
 
-export PROJECT_ROOT FLOW_BUILD FLOORPLAN_SIDE PDK_ROOT FLOW_HOME FLOW_THREADS SRAM SRAM_LEF SRAM_LIB
+export PROJECT_ROOT FLOW_BUILD FLOORPLAN_SIDE PDK_ROOT FLOW_HOME FLOW_THREADS SRAM SRAM_LEF SRAM_LIB ROUTE_END_ITER
 
 STAGE = $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit
 

@@ -12,13 +12,35 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 if {![grt::have_routes]} { error "5_1_grt.odb has no global routes" }
 
-# At most 10 rounds of the router's search; what is left then stands in the DRC report.
-set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
-  -droute_end_iter 10 -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 5]
+# The layers come from set_routing_layers above (this router rejects its own layer
+# options). ROUTE_END_ITER bounds the router's search rounds (20 unless set); what is
+# left then stands in the DRC report. On the R05 global routes each round took about
+# ten minutes and removed only 5% of 119,000 violations, so run R07 stopped at 3.
+set end_iter 20
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} { set end_iter $::env(ROUTE_END_ITER) }
+set route_args [list -verbose 1 -droute_end_iter $end_iter \
+  -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 5]
 detailed_route {*}$route_args
+write_db $build/5_2_droute.odb
 
-# Antennas, one round of repair and a routing pass for the diodes
-if {[check_antennas]} {
+# Routing violations left, from the router's report
+proc route_violations {path} {
+  if {![file exists $path]} { error "no DRC report at $path" }
+  set file [open $path]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+set violations [route_violations $build/reports/5_route_drc.rpt]
+puts "routing violations after detailed routing: $violations"
+
+# Antennas: one round of repair and a routing pass for the diodes. With many routing
+# violations left, the pass would only redo the router's rounds on them, so repair
+# waits for a cleaner route; the antenna report then lists what is open.
+set antenna_limit 1000
+if {$violations > $antenna_limit} {
+  puts "antenna repair skipped: $violations routing violations left (more than $antenna_limit)"
+} elseif {[check_antennas]} {
   repair_antennas -ratio_margin 30
   detailed_route {*}$route_args
 }
