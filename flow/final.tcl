@@ -13,6 +13,38 @@ source $platform/setRC.tcl
 density_fill -rules $build/views/fill.json
 
 set block [ord::get_db_block]
+
+# The fill covers the die's bounding box, so the notch of the L, which belongs to the
+# analog front end, got fill on every layer (run R07's first final database). Fill that
+# reaches into the notch is removed. The notch is the corner that the die polygon
+# cuts from its bounding box: its one vertex inside the box.
+set die_points [[$block getDieAreaPolygon] getPoints]
+set die_x {}
+set die_y {}
+for {set i 0} {$i < [$die_points size]} {incr i} {
+  lappend die_x [[$die_points get $i] x]
+  lappend die_y [[$die_points get $i] y]
+}
+set die_x1 [tcl::mathfunc::max {*}$die_x]
+set die_y1 [tcl::mathfunc::max {*}$die_y]
+set notch {}
+foreach x $die_x y $die_y {
+  if {$x > 0 && $x < $die_x1 && $y > 0 && $y < $die_y1} { set notch [list $x $y] }
+}
+if {$notch eq ""} { error "the die polygon has no inner vertex: no notch found" }
+lassign $notch notch_x notch_y
+set notch_fills 0
+foreach fill [$block getFills] {
+  set shape [$fill getRect]
+  if {[$shape xMax] > $notch_x && [$shape yMax] > $notch_y} {
+    odb::dbFill_destroy $fill
+    incr notch_fills
+  }
+}
+puts [format "fill shapes removed from the notch above (%.2f, %.2f) um: %d" \
+  [expr {$notch_x / double([$block getDbUnitsPerMicron])}] \
+  [expr {$notch_y / double([$block getDbUnitsPerMicron])}] $notch_fills]
+
 set met4 [[ord::get_db_tech] findLayer met4]
 set reserved {}
 foreach obstruction [$block getObstructions] {

@@ -23,7 +23,10 @@ set route_args [list -verbose 1 -droute_end_iter $end_iter \
 detailed_route {*}$route_args
 write_db $build/5_2_droute.odb
 
-# Routing violations left, from the router's report
+# Routing violations listed in the router's report. In run R07 the router counted 24,974
+# after its last round and the report listed 19,031, exactly 10,000 of them shorts, so
+# the report seems to stop at 10,000 of a type: the figure is a floor, and the router's
+# own count is in the log.
 proc route_violations {path} {
   if {![file exists $path]} { error "no DRC report at $path" }
   set file [open $path]
@@ -32,14 +35,14 @@ proc route_violations {path} {
   return $count
 }
 set violations [route_violations $build/reports/5_route_drc.rpt]
-puts "routing violations after detailed routing: $violations"
+puts "routing violations listed after detailed routing: $violations"
 
 # Antennas: one round of repair and a routing pass for the diodes. With many routing
 # violations left, the pass would only redo the router's rounds on them, so repair
 # waits for a cleaner route; the antenna report then lists what is open.
 set antenna_limit 1000
 if {$violations > $antenna_limit} {
-  puts "antenna repair skipped: $violations routing violations left (more than $antenna_limit)"
+  puts "antenna repair skipped: $violations routing violations listed (more than $antenna_limit)"
 } elseif {[check_antennas]} {
   repair_antennas -ratio_margin 30
   detailed_route {*}$route_args
