@@ -97,7 +97,9 @@ that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
      - Each macro's met4 ring bars are also VDD and VSS pins of the block, joined by
        the chip's met5.
      - sign-off's macro and grid checks on the first floorplan database (run R02);
-       LVS on the first routed database, which run R05 did not reach.
+       sign-off's LVS on the first routed database (run R07), which finds VDD and VSS
+       each in 10 pieces: the block's grid and the nine rings, which only the chip's
+       met5 joins (a 'tool:' row in signoff/pending).
    * - R11
      - In R0 the 107 met4 pins on the macro's long edges put at least 12 exits on
        reserved met4 tracks at every x offset.
@@ -105,8 +107,9 @@ that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
      - R90-family orientations only, with each macro's x chosen so both vertical edges
        clear the reserved tracks.
      - scripts/check_floorplan (orientation and x residue); the manufacturability
-       report, which on the clock-tree database of run R05 finds no supply shape on any
-       of the 821 reserved tracks. Signal wires on them wait for the routed database.
+       report on the routed database of run R07, which finds no supply shape on any of
+       the 821 reserved tracks and no met4 wire of the 142,004 nets within 0.45 um of
+       their centre lines.
    * - S1
      - Turned macros have their met4 ring bars horizontal, parallel to the chip's met5
        straps, so a regular met5 strap pitch can miss a bar entirely, and the block's

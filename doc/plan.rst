@@ -537,8 +537,11 @@ second leaves flop 899 of chain 3 out, and the third leaves the scan input at po
 500 of chain 4 undriven. Each fails on exactly those chains, the second in both
 simulators, and the third in Icarus with unknowns at scan_out.
 
-Not run yet: gate-level simulation of the bench, equivalence, crossings, the scan shift on
-a routed database, and every layout, timing and deck check of a routed database.
+Run R07 made the first full sign-off run and the own checks on a routed database:
+gate-level simulation of the bench (22 of 22), equivalence, crossings and the scan
+shift on the routed netlist pass; the rtl check, every layout, timing and deck check
+that the unfinished route touches, and the clock checks fail (run R07's record and
+signoff/pending).
 
 RTL freeze
 ----------
@@ -548,3 +551,13 @@ llr_last, which the four-state run found unknown after reset, and the return of 
 schedule package to array parameters (the Icarus form cost 7,000 cells). From here on
 an RTL change needs a reason from a report, a review finding or a failing test, and
 is recorded in ``runs/`` with that reason. The outline stays as sized for run R04.
+
+Changes after the freeze:
+
+- Commit 453faba: each delay line of the whitening unit is a packed register in its
+  own generate block (``delay_line[v].taps``), and each scale stage's shift register
+  is its own ``shifted_q``. Reason: sign-off's rtl check on the clock-tree database of
+  run R07 could not pair 462 of 9,295 registers, because the unpacked ``held`` array
+  became a memory that synthesis and the check's RTL reading flattened into different
+  words. The function is unchanged (bench, coverage and mutants as before); the check
+  then paired all but 36 registers (run R07's record).

@@ -16,14 +16,23 @@ R04    placement   bcabaf1 (CI)     -0.305     -0.407      +0.050     --        
 R05    clock tree  1bf14de          -0.108     -0.108      +0.027     --        --     1.00        --
 R05    global rt.  1bf14de          -0.625     -10.119     +0.043     450       --     --          --
 R06    placement   970cc0b (CI)     +0.130     0.000       +0.057     --        --     0.90        --
+R07    sign-off    1bf14de          -1.102     -41.9       -0.059     450       24974  1.03        --
+R08    global rt.  453faba          -5.287     -535.3      --         13503     --     --          --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
 
 R05 is the R04 placement taken on through the clock tree and global routing; R06 is the
 CI flow from a clean clone of commit 970cc0b (60 minutes, all seven CI checks passed).
+R07 is R05's clock-tree database routed (three rounds of the detailed router), filled,
+streamed and signed off in full: its slack is sign-off's, with extracted parasitics
+(hold at ff_n40C_1v95; the worst hold, -0.099 ns, is at tt), DRC counts the router's
+violations and area is sign-off's cell area. R08 is a trial placement with the channel
+row blocked, through global routing, before repair (hold not read there).
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
-``r05_clock_tree_and_routing.rst``. Pictures: ``r03_placed.png`` (R03a),
-``r04_placed.png`` (R04).
+``r05_clock_tree_and_routing.rst``, ``r07_routing_and_signoff.rst``,
+``r08_channel_blockage_trial.rst``. Pictures: ``r03_placed.png`` (R03a),
+``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to met4 of the GDS).
+``signoff.csv`` is generated: ``signoff run --record`` wrote it in run R07.

@@ -8,32 +8,43 @@ the noise covariance of that state, factors the whitened 2x2 channel and sends f
 sky130hd at 80 MHz, with nine sky130_sram_2kbyte_1rw1r_32x512_8 macros, on an L-shaped
 outline that leaves its northeast corner to the analog front end.
 
-![Placed mersey_nsd, run R04: standard cells blue, SRAMs brown](runs/r04_placed_small.png)
+![Routed mersey_nsd, run R07: met1 blue (mostly fill), met2 red, met3 green, met4 violet; SRAMs with their rings](runs/r07_routed_small.png)
 
-The block is **not signed off**. It is placed and has a clock tree and global routes;
-it is not yet routed in detail, so no GDS and no full sign-off run exist. The RTL is
-frozen at commit 1bf14de.
+The block is **not signed off**. The first full sign-off run (run R07, `signoff run
+--record` from commit 0353ca8, both modes, all three corners, parasitics extracted by
+sign-off) ended **SIGNOFF FAIL**: 17 checks passed; rtl, routing, antenna, ir, drc,
+lvs, slack, clocks and electrical failed; size, macros and grid are open. Its layout is
+the R04 placement with the R05 clock tree, routed for only three rounds of the detailed
+router, so the route is unfinished (24,974 violations). Every miss stands in
+`signoff/pending`, and `runs/r07_routing_and_signoff.rst` gives the figures. The RTL
+was frozen at commit 1bf14de; commit 453faba changed the form of the whitening delay
+lines after the freeze (reason in `doc/plan.rst`, RTL freeze), and no layout of it is
+routed yet. The block is one flat level, so its own timing is also the flat timing;
+sign-off's levels check has no hardened block to judge.
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 12.5 ns at ss_100C_1v60, 0.38 ns setup uncertainty | placed, func: setup WNS +0.130 ns (estimated parasitics, ideal clocks) | R06, 970cc0b |
-| Core clock after the tree | as above, propagated clocks | -0.108 ns after the tree (one endpoint); -0.625 ns, TNS -10.1 ns on global routes | R05, 1bf14de |
-| Hold | 50 ps uncertainty | +0.043 ns at ff_n40C_1v95, +0.096 ns at ss_100C_1v60 on global routes | R05, 1bf14de |
-| Throughput | one carrier every 6 cycles | FIGURE carrier_cycles 6.000 | bench workload, 4e52693 |
-| Last carrier to first covariance read | at most 9 cycles | 8 cycles in all six slot phases (`make latency`) | workload run, 4e52693 |
-| Starting utilization | 45% | 44.8% of the L core from the synthesized area; 47.1% placed | R06, 970cc0b |
-| Cells | about 38,000 | 121,517 synthesized (117,786 logic cells), MULTIPLIERS = 12 | R06, 970cc0b |
-| Core clock skew | 0.6 ns | 1.187 ns at ss, 0.764 ns at tt, 0.524 ns at ff (clock-tree database, estimated parasitics) | R05, 1bf14de |
-| Clock slew | the SDC's 0.75 ns | 0.798 ns at ss (34 pins over), 0.535 ns at tt, 0.418 ns at ff | R05, 1bf14de |
-| Global routing overflow | none before detailed routing | 450 | R05, 1bf14de |
-| Static IR drop | 3% per rail | not measured: not routed | -- |
-| Manufacturability rules | zero exceptions on the routed database | not measured: not routed; padding and reserved tracks clean on the clock-tree database | R05, 1bf14de |
-| Scan chains | eight, shift through every chain | all eight pass in Verilator and Icarus on the placed database | R04, bcabaf1 |
-| Four-state reset | no control output unknown | passes on the synthesized netlist | R06, 970cc0b |
-| Bench coverage | 90% lines and branches | 99.6% lines (829 of 832), 99.0% branches (293 of 296) | R06, 970cc0b |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | R06, 970cc0b |
+| Core clock | 12.5 ns at ss_100C_1v60, 0.38 ns setup uncertainty | sign-off, func: setup -1.102 ns at ss (128 endpoints, 41.9 ns in all), on the unfinished route | R07, 0353ca8 |
+| Hold | 50 ps uncertainty | sign-off: -0.099 ns at tt, -0.059 ns at ff, -0.011 ns at ss (at most 5 endpoints, SRAM write data) | R07, 0353ca8 |
+| Throughput | one carrier every 6 cycles | bench_carrier_cycles 6 (sign-off's bench) | R07, 0353ca8 |
+| Last carrier to first covariance read | at most 9 cycles | 8 cycles in all six slot phases (`make latency`) | R07, 8ef1151 |
+| Starting utilization | 45% | 44.8% of the L core from the synthesized area | R07, 8ef1151 (`make utilization`) |
+| Final utilization | -- | 48.9% of the L core (cells and macros), 6_final.odb | R07, 8ef1151 (`make utilization`) |
+| Cells | about 38,000 | 121,508 synthesized (117,786 logic cells) for the R07 layout; 121,787 for commit 453faba | R07, 0353ca8 and 453faba |
+| Core clock skew | 0.6 ns | 2.015 ns at ss, 1.287 ns at tt, 0.945 ns at ff (9,822 register and 18 macro clock pins, extracted wires) | R07, 8ef1151 (`make clock-skew`) |
+| Clock slew | the SDC's 0.75 ns | 1.655 ns at ss (18 pins over), 1.166 ns at tt (14), 0.970 ns at ff (1), worst u_chan2 clk0, both modes | R07, 8ef1151 (`make clock-slew`) |
+| Global routing overflow | none before detailed routing | 450 (R05 global routes, routed in R07); 13,503 in the trial R08 | R05, R07, R08 |
+| Detailed routing | no violation | 24,974 after 3 rounds; sign-off: 4,684 shorts, 1,478 LVS shorts, 6,774 DRC rule violations | R07, 0353ca8 |
+| Static IR drop | 3% per rail | not measured: sign-off's check needs each supply in one piece, which only the chip's met5 makes | R07, 0353ca8 |
+| Power | -- | 214.4 mW on the workload (SRAMs as Liberty states them) | R07, 0353ca8 |
+| Manufacturability rules | zero exceptions on the routed database | padding: 0 of 15,654 cells; reserved met4 tracks: 0 supply shapes, 0 signal wires; clock trunks: 11,342 met1 and met2 shapes on 3,545 of 4,648 trunk nets | R07, 8ef1151 (`make manufacturability`) |
+| Scan chains | eight, shift through every chain | all eight pass in Verilator and Icarus on the routed netlist | R07, 8ef1151 (`make scan-shift`) |
+| Four-state reset | no control output unknown | passes on the synthesized netlist of the R07 layout | R07, 8ef1151 (`make four-state`) |
+| Bench coverage | 90% lines and branches | passes (3 of 3 items); 99.6% lines, 99.0% branches in R06 | R07, 0353ca8 |
+| Mutants | 26 of 30, 14 of 20 in control | passes; survivors 28, 30 and 92, the three argued in doc/plan.rst | R07, 0353ca8 |
+| Gate-level simulation, equivalence | bench on both netlists; final equal to synthesized | gatesim 22 of 22; equiv 6 of 6 | R07, 0353ca8 |
 
 What is open is listed in `signoff/pending` and in the run records.
 
@@ -65,8 +76,9 @@ sky130_sram_macros).
 | --- | --- |
 | `bash .ci/run` | the test command (about 60 minutes): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the flow through placement; sign-off's early run on the placed database; the floorplan and scan check |
 | `make signoff` | the whole flow from the committed files to GDS, `signoff run` with `--record`, then the project's own checks below; outside CI |
-| `make synth floorplan pdn place cts grt route final gds` | the flow, stage by stage, into `build/flow/` |
-| `make manufacturability clock-skew clock-slew utilization` | the project's layout checks on `build/flow/6_final.odb` (`CHECK_DB=` for another) |
+| `make synth floorplan pdn place cts grt route final gds spef` | the flow, stage by stage, into `build/flow/` (`ROUTE_END_ITER=` bounds the detailed router's rounds) |
+| `make manufacturability clock-skew clock-slew utilization` | the project's layout checks on `build/flow/6_final.odb` (`CHECK_DB=` for another, `CHECK_SPEF=` for extracted wires) |
+| `make picture`, `make routed-picture` | the placed picture (`PICTURE_STAGE=`), and met1 to met4 of the GDS |
 | `make scan-shift latency four-state` | the scan shift through every chain, the decision latency over the slot phases, the four-state run |
 | `make *-cases` | each own check on its bad input, which it must reject |
 | `make bench`, `make early` | sign-off's bench on the RTL; sign-off's early run on the placed database |
