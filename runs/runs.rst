@@ -18,6 +18,7 @@ R05    global rt.  1bf14de          -0.625     -10.119     +0.043     450       
 R06    placement   970cc0b (CI)     +0.130     0.000       +0.057     --        --     0.90        --
 R07    sign-off    1bf14de          -1.102     -41.9       -0.059     450       24974  1.03        --
 R08    global rt.  453faba          -5.287     -535.3      --         13503     --     --          --
+R09    placement   453faba (CI)     +0.177     0.000       +0.054     --        --     --          --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -28,7 +29,9 @@ R07 is R05's clock-tree database routed (three rounds of the detailed router), f
 streamed and signed off in full: its slack is sign-off's, with extracted parasitics
 (hold at ff_n40C_1v95; the worst hold, -0.099 ns, is at tt), DRC counts the router's
 violations and area is sign-off's cell area. R08 is a trial placement with the channel
-row blocked, through global routing, before repair (hold not read there).
+row blocked, through global routing, before repair (hold not read there). R09 is the
+CI flow from a clean clone of commit 106346e with an empty home folder (81 minutes
+beside the R07 sign-off run; all seven CI checks passed).
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,

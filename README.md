@@ -27,6 +27,7 @@ sign-off's levels check has no hardened block to judge.
 | Target | Specification | Result | Run, commit |
 | --- | --- | --- | --- |
 | Core clock | 12.5 ns at ss_100C_1v60, 0.38 ns setup uncertainty | sign-off, func: setup -1.102 ns at ss (128 endpoints, 41.9 ns in all), on the unfinished route | R07, 0353ca8 |
+| Core clock, placed | as above, estimated parasitics, ideal clocks | +0.177 ns setup at ss, +0.054 ns hold at ff (CI flow) | R09, 106346e |
 | Hold | 50 ps uncertainty | sign-off: -0.099 ns at tt, -0.059 ns at ff, -0.011 ns at ss (at most 5 endpoints, SRAM write data) | R07, 0353ca8 |
 | Throughput | one carrier every 6 cycles | bench_carrier_cycles 6 (sign-off's bench) | R07, 0353ca8 |
 | Last carrier to first covariance read | at most 9 cycles | 8 cycles in all six slot phases (`make latency`) | R07, 8ef1151 |
@@ -74,7 +75,7 @@ sky130_sram_macros).
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command (about 60 minutes): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the flow through placement; sign-off's early run on the placed database; the floorplan and scan check |
+| `bash .ci/run` | the test command (60 to 80 minutes here): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the flow through placement; sign-off's early run on the placed database; the floorplan and scan check |
 | `make signoff` | the whole flow from the committed files to GDS, `signoff run` with `--record`, then the project's own checks below; outside CI |
 | `make synth floorplan pdn place cts grt route final gds spef` | the flow, stage by stage, into `build/flow/` (`ROUTE_END_ITER=` bounds the detailed router's rounds) |
 | `make manufacturability clock-skew clock-slew utilization` | the project's layout checks on `build/flow/6_final.odb` (`CHECK_DB=` for another, `CHECK_SPEF=` for extracted wires) |
