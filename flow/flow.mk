@@ -101,10 +101,18 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 KLAYOUT_TECH = $(FLOW_BUILD)/klayout.lyt
 SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 
+# The platform's layer map names no fill purpose, so KLayout put the DEF's fill on
+# layers of its own choosing (5/28 to 11/28 in run R07) and sign-off found no fill on
+# the kit's fill layers. The copy maps each metal's fill to the kit's layer.
+FILL_LAYERS = 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';
 $(KLAYOUT_TECH): $(PLATFORM_DIR)/sky130hd.lyt
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@.tmp \
 	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) \
 	  --reference-dir $(FLOW_BUILD)
+	test $$(grep -c "layer_map('" $@.tmp) -eq 1
+	sed -i "s|layer_map('|layer_map($(FILL_LAYERS)'|" $@.tmp
+	test $$(grep -o "met[1-4].FILL : [0-9]*/28" $@.tmp | wc -l) -eq 4
+	mv $@.tmp $@
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(KLAYOUT_TECH)
 	klayout -zz -rd design_name=mersey_nsd -rd in_def=$(FLOW_BUILD)/6_final.def \

@@ -143,10 +143,10 @@ class:
 - Supplies: grid, macros, lvs opens and ir all come from the SRAM rings, which only the
   chip's met5 joins ('tool:' rows since run R02). IR drop is therefore not measured.
 - Stream: the KLayout technology file maps no fill purpose, so the fill is not on the
-  kit's fill layers (36/28, 41/28, 34/28, 51/28).
+  kit's fill layers (36/28, 41/28, 34/28, 51/28). Fixed since (below).
 - Configuration: the SRAM address and mask pins are judged against the kit view's
   0.04 ns, because sign-off is not yet told that the SDC holds them
-  (``[[timing.macro_pin]]``).
+  (``[[timing.macro_pin]]``). Fixed since (below).
 - Clock: the tree's slew at the u_chan2 capture flops and clock pin.
 - Netlist pairing (rtl): below.
 
@@ -181,6 +181,22 @@ error (nothing behind them changed in its random cycles), so the entry was taken
 again; the next step is an RTL form in which those bits are not registers. Bench,
 coverage and mutants passed on commit 453faba as before.
 
+Follow-up runs on the R07 database
+----------------------------------
+
+Two causes from the list above were fixed and checked on the same database with
+``signoff run --only``, each in a folder of its own:
+
+- Stream: the technology copy now maps each metal's fill to the kit's fill layer
+  (``flow/flow.mk``). Restreamed, the GDS holds 2,998 met1, 353,042 met2, 453,651 met3
+  and 154,314 met4 fill shapes on 36/28, 41/28, 34/28 and 51/28 (R07's own GDS had them
+  on 5/28 to 11/28). ``--only lvs`` on it: gds/wires passes (8 of 11 items; the opens and
+  shorts above remain), so the two gds/wires rows left ``signoff/pending``.
+- Configuration: ``[[timing.macro_pin]]`` now names the 198 SRAM address and mask pins,
+  which the SDC's 0.75 ns holds. ``--only electrical,sdc``: slew over at 1,375 pins at ss,
+  28 at tt and 4 at ff (1,524, 169 and 141 in R07), worst u_chan2 clk0 1.777 ns and
+  long nets of the unfinished route; capacitance unchanged.
+
 Own checks on the routed database
 ---------------------------------
 
@@ -207,6 +223,5 @@ Next
 
 Routing is limited by the placement: R08 shows that blocking the channels clears the
 channel row, and that the rest needs room in the central logic. Then a route run to
-convergence (20 rounds or more), antenna repair, the fill datatypes in the stream, the
-clock trunk layers, ``[[timing.macro_pin]]`` for the SRAM pins, and skew (the balancing
-aims at the latest leaf, and the routed latencies spread 2 ns at ss).
+convergence (20 rounds or more), antenna repair, the clock trunk layers, and skew (the
+balancing aims at the latest leaf, and the routed latencies spread 2 ns at ss).

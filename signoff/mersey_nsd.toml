@@ -121,6 +121,13 @@ name = ["prdata*", "pready", "pslverr"]
 modes = ["shift"]
 output_ns = [0.0, 12.5]
 
+# The kit's SRAM view limits the address and mask inputs to 0.04 ns, which no cell
+# meets; the flow's run-time copy of the view drops exactly those limits, and the SDC's
+# maximum transition holds the pins instead.
+[[timing.macro_pin]]
+name = ["*.u_mem/addr0*", "*.u_mem/addr1*", "*.u_mem/wmask0*"]
+reason = "the kit view's 0.04 ns limit on these pins is met by no cell; the SDC's maximum transition holds them"
+
 # Power over the workload's traffic, from the first carrier to the last LLR word
 [power]
 from_ns = "traffic_from_ns"

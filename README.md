@@ -16,7 +16,9 @@ sign-off) ended **SIGNOFF FAIL**: 17 checks passed; rtl, routing, antenna, ir, d
 lvs, slack, clocks and electrical failed; size, macros and grid are open. Its layout is
 the R04 placement with the R05 clock tree, routed for only three rounds of the detailed
 router, so the route is unfinished (24,974 violations). Every miss stands in
-`signoff/pending`, and `runs/r07_routing_and_signoff.rst` gives the figures. The RTL
+`signoff/pending`, and `runs/r07_routing_and_signoff.rst` gives the figures. Two causes
+were fixed since and checked on the same database: the fill's stream layers and the
+SRAM pins' slew limit. The RTL
 was frozen at commit 1bf14de; commit 453faba changed the form of the whitening delay
 lines after the freeze (reason in `doc/plan.rst`, RTL freeze), and no layout of it is
 routed yet. The block is one flat level, so its own timing is also the flat timing;
