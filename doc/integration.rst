@@ -40,7 +40,18 @@ strap of at least the bar's height, via4 along its length). Macros side by side 
 bar heights, so one strap serves a row. The block's own sign-off feeds the macros at
 these bars, so a bar left without a strap leaves that macro unpowered in the chip.
 The static IR drop limit of 3% per rail is the block's share, and the chip's drop adds
-to it.
+to it. The chip delivers the SRAMs' own current over their ring bars: 8 mW per macro,
+72 mW for the nine (40 mA per rail at 1.8 V), which the block's grid does not carry.
+The block's grid carries the standard cells' current alone, 102.4 mW on the bench's
+workload in run R07.
+
+The block's own drop analysis (``make ir-drop``) feeds its grid where the chip's met5
+crosses the met4 straps. It takes the chip's met5 to be laid as the sky130hd platform
+lays its own: horizontal straps 1.6 um wide, 27.2 um apart per net, VDD 13.6 um above
+the block's bottom edge and VSS half a pitch above it, with a via4 at every crossing of
+a strap of the same net. On the routed database of run R07 the worst drop was 1.55 mV
+(0.086%) on VDD and 0.81 mV (0.045%) on VSS. With met5 ten times sparser (272 um) it
+was 1.76 mV and 1.29 mV, so the figure hardly depends on the chip's pitch.
 
 .. include:: ring_bars.rst
 

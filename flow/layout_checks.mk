@@ -1,5 +1,5 @@
 # Mersey-NSD layout checks of the project's own: manufacturability, clock skew and slew,
-# utilization. Reports go to build/phys.
+# utilization, IR drop. Reports go to build/phys.
 
 PHYS_REPORTS ?= build/phys
 CHECK_DB ?= $(FLOW_BUILD)/6_final.odb
@@ -13,7 +13,8 @@ CASES = $(PHYS_REPORTS)/cases
 CASE_DB ?= $(FLOW_BUILD)/5_cts.odb
 MAKE_CASE = CASE_DB=$(CASE_DB) CASE_DIR=$(CASES) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit
 
-.PHONY: manufacturability manufacturability-cases clock-skew clock-skew-cases clock-slew clock-slew-cases utilization
+.PHONY: manufacturability manufacturability-cases clock-skew clock-skew-cases clock-slew clock-slew-cases utilization \
+  ir-drop ir-drop-cases
 
 manufacturability:
 	mkdir -p $(PHYS_REPORTS)
@@ -84,6 +85,40 @@ utilization:
 	mkdir -p $(PHYS_REPORTS)
 	REPORT_DIR=$(PHYS_REPORTS) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit \
 	  -log $(PHYS_REPORTS)/utilization.log scripts/utilization.tcl
+
+# Static IR drop of the core grid, at the instance power of a sign-off run's power check
+# The chip's met5 is taken to be laid as the sky130hd platform lays its own
+# (platforms/sky130hd/pdn.tcl): horizontal straps 1.6 um wide and 27.2 um apart per
+# net, VDD 13.6 um above the block's bottom edge and VSS half a pitch above VDD.
+IR_POWER ?= build/signoff/full/power/instances.tsv
+IR_MET5_PITCH ?= 27.2
+IR_MET5_OFFSET ?= 13.6
+IR_MET5_WIDTH ?= 1.6
+
+ir-drop:
+	mkdir -p $(PHYS_REPORTS)
+	IR_POWER=$(IR_POWER) IR_MET5_PITCH=$(IR_MET5_PITCH) IR_MET5_OFFSET=$(IR_MET5_OFFSET) IR_MET5_WIDTH=$(IR_MET5_WIDTH) \
+	  REPORT_DIR=$(PHYS_REPORTS) CHECK_DB=$(CHECK_DB) $(CHECK) -log $(PHYS_REPORTS)/ir_drop.log scripts/ir_drop.tcl
+
+# VDD with every fourth strap column alone must fall apart, the workload's power times
+# 40 must take VDD over the limit, and the placed database must not match the routed
+# one's instance power.
+ir-drop-cases:
+	mkdir -p $(CASES)
+	CASE_DB=$(CHECK_DB) CASE_DIR=$(CASES) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit \
+	  -log $(CASES)/ir_drop_case.log tests/cases/ir_drop/thin_straps.tcl
+	if $(MAKE) --no-print-directory ir-drop PHYS_REPORTS=$(CASES)/ir_thin CHECK_DB=$(CASES)/ir_drop_thin.odb > /dev/null; then \
+	  echo "the thinned VDD grid passed the IR drop check"; exit 1; fi
+	grep "^\[ERROR PSM-0069\] Check connectivity failed on VDD" $(CASES)/ir_thin/ir_drop.log
+	awk 'BEGIN { FS = OFS = "\t" } NR > 1 { for (column = 3; column <= 6; column++) $$column *= 40 } { print }' \
+	  $(IR_POWER) > $(CASES)/ir_power_x40.tsv
+	if $(MAKE) --no-print-directory ir-drop PHYS_REPORTS=$(CASES)/ir_heavy IR_POWER=$(CASES)/ir_power_x40.tsv > /dev/null; then \
+	  echo "40 times the power passed the IR drop check"; exit 1; fi
+	grep "^VDD .* FAIL$$" $(CASES)/ir_heavy/ir_drop.rpt
+	if $(MAKE) --no-print-directory ir-drop PHYS_REPORTS=$(CASES)/ir_place CHECK_DB=$(FLOW_BUILD)/4_place.odb > /dev/null; then \
+	  echo "the placed database passed the IR drop check"; exit 1; fi
+	grep "^FAIL [0-9]* instances differ" $(CASES)/ir_place/ir_drop.log
+	echo "ir drop cases fail as expected"
 
 # Leave the including Makefile's first target as its default.
 .DEFAULT_GOAL :=
