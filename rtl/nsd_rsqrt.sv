@@ -43,22 +43,29 @@ module nsd_rsqrt
     top_next = 16'(extended >> (2 * pair));
   end
 
+  // The pair index is held rather than the exponent 15 - pair. For a 16-bit value the
+  // exponent lies in 8 to 15, and its two top bits would be constant registers.
+  localparam int PAIR_BITS = $clog2(PAIRS);
+
   logic [15:0] top;
   logic [15:0] top_late;
-  logic signed [4:0] exponent_early;
+  logic [PAIR_BITS-1:0] pair_early;
+  logic [PAIR_BITS-1:0] pair_result;
 
   always_ff @(posedge clk) begin
     if (phase == 3'(START_PHASE)) begin
       top <= top_next;
-      exponent_early <= 5'sd15 - 5'(pair);
+      pair_early <= PAIR_BITS'(pair);
     end
   end
 
   always_ff @(posedge clk) begin
     if (phase == RESULT_PHASE) begin
-      exponent <= exponent_early;
+      pair_result <= pair_early;
     end
   end
+
+  assign exponent = 5'sd15 - 5'(pair_result);
 
   // table lookups
   logic [5:0] index_top;

@@ -67,6 +67,30 @@ module nsd_whiten_qr
     return VALUE_TAPS[SETTING][value] > 1 ? VALUE_TAPS[SETTING][value] : 1;
   endfunction
 
+  // A line stores only the bits of its value that can change. The H samples are four
+  // times the input, the mantissas have 14 bits and every shift is below 32. The L21
+  // shift is 23 - ea with ea from 8 to 15, so its bit 3 is always set.
+  function automatic int value_bottom(int value);
+    case (value)
+      V_H11_RE, V_H11_IM, V_H12_RE, V_H12_IM: return 2;
+      V_H21_RE, V_H21_IM, V_H22_RE, V_H22_IM: return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int value_top(int value);
+    case (value)
+      V_RA, V_RB, V_RG: return 13;
+      V_SHIFT_L21: return 2;
+      V_SHIFT_TOP, V_SHIFT_BOTTOM, V_SHIFT_Q, V_SHIFT_ROOT: return 4;
+      default: return 15;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] value_fixed(int value);
+    return value == V_SHIFT_L21 ? 16'h0008 : 16'h0000;
+  endfunction
+
   function automatic int tap(int value, int cycle);
     return (cycle - value_ready(value)) / INTERVAL;
   endfunction
@@ -159,11 +183,14 @@ module nsd_whiten_qr
 
   for (genvar value = 0; value < VALUES; value++) begin : delay_line
     localparam int DEPTH = value_depth(value);
-    logic [DEPTH-1:0][15:0] taps;
+    localparam int BOTTOM = value_bottom(value);
+    localparam int TOP = value_top(value);
+    localparam logic [15:0] FIXED = value_fixed(value);
+    logic [DEPTH-1:0][TOP:BOTTOM] taps;
 
     always_ff @(posedge clk) begin
       if (phase == phase_of(value_ready(value) - 1)) begin
-        taps[0] <= fresh[value];
+        taps[0] <= fresh[value][TOP:BOTTOM];
         for (int index = 1; index < DEPTH; index++) begin
           taps[index] <= taps[index - 1];
         end
@@ -172,7 +199,7 @@ module nsd_whiten_qr
 
     for (genvar index = 0; index < TAPS_MAX; index++) begin : read_out
       if (index < DEPTH) begin : tap
-        assign held[value][index] = taps[index];
+        assign held[value][index] = FIXED | (16'(taps[index]) << BOTTOM);
       end else begin : unused
         assign held[value][index] = '0;
       end
