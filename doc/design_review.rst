@@ -3,7 +3,15 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 reviewers who had no part in it. They worked concrete cases through it and reported
-only faults they could show. A second reading of the plan added cases S1 to S3. Each
+only faults they could show. A second reading of the plan added cases S1 to S3. The
+floorplan was redesigned for the second milestone, and a fresh reading of it, given
+only the requirements and the new floorplan section, added cases F1 to F7. Its
+worked cases that held: the decision-to-csb0 path fits the cycle from anywhere in the
+logic region (3.98 ns of logic and at most 5.1 mm of buffered met3 at 0.48 ns/mm, 4.6 ns
+of slack at the worst place, estimated from Liberty tables); every read port in use
+faces rows, and 27.56 fF leaves 120 um of met3 to one flop input, with the 32 pins at
+least 11.56 um apart; the pin sides; the west and east edges of every column 1.38 and
+1.60 um from a reserved track's centre line. Each
 row gives the failing case, its severity, the fix now in the plan and the test or run
 that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
 
@@ -138,3 +146,60 @@ that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
        symbol that needs it.
      - test=core_reset rewrites the channel after the reset and checks the next
        symbols.
+   * - F1
+     - 69 of the 135 address pins in use lie in channels and margins, 68 to 416 um from
+       the nearest placeable row of the first draft (which had no rows in channels).
+       Even a clkinv_16 at that row gives 0.044 to 0.117 ns of slew at ss, against the
+       macro view's 0.04 ns limit; no buffer meets 0.04 ns at ss even unloaded.
+     - high
+     - The channels keep their rows under soft blockages, so repair can put the
+       drivers next to the pins. The 0.04 ns limit itself is met by no cell: the
+       run-time copy of the view drops it and the SDC's maximum transition holds the
+       address and mask pins ([[timing.macro_pin]] in the sign-off configuration).
+     - Sign-off's electrical check on the routed database; the flow's slew repair at
+       placement (run R10).
+   * - F2
+     - In the R90 family the SRAM rings can be reached only from met5, whose straps run
+       parallel to the horizontal ring bars, so a regular met5 pitch can leave a macro
+       without supply.
+     - high
+     - None in the block: the same as R10 and S1. R0 would put at least 12 met4 exits on
+       reserved tracks (R11). Every ring bar is a block pin and the integration notes
+       list each bar's y range for the chip's met5.
+     - doc/integration.rst (bar table); the 'tool:' rows of grid, macros and lvs.
+   * - F3
+     - u_chan2's write port (din0, wmask0, addr0[0:1]) faces the 40 um strip beside the
+       notch and its addr0[2:8], csb0 and web0 the top margin, at least 1.6 mm from the
+       channel port, and the first draft had no rows there for a driver.
+     - medium
+     - The strip and the margin keep their rows under soft blockages, so the drivers of
+       those pins sit beside them. The write has a whole cycle, and buf_16 gives din0
+       0.22 to 0.34 ns of slew over that run.
+     - Slack and electrical at global routing and sign-off.
+   * - F4
+     - The read ports are not on one edge: addr1[7:8] sit on the port 0 edge, addr1[2:6]
+       320 to 349 um along the channel edge and csb1 20.6 um from the read corner, so
+       the west column's read addresses must reach the input strip.
+     - medium
+     - The plan says so (Macros), and the channels keep rows for the drivers.
+     - As F1.
+   * - F5
+     - 39 of 126 met3 control pins on the horizontal macro edges lie within 0.6 um of a
+       reserved met4 track, so a via3 up to met4 there would put metal on the track.
+     - medium
+     - Already in the floorplan: every reserved track outside the macros is a met4
+       routing obstruction from the floorplan stage on, so those pins leave on met3 or
+       met2.
+     - The manufacturability report on the routed database (reserved tracks).
+   * - F6
+     - The strip above the east column (0.071 mm2) was in neither list, and u_imcov1's
+       csb0, clk0, web0 and addr0[2:8] face it.
+     - low
+     - It keeps its rows as part of the logic region (plan, Floorplan).
+     - scripts/check_floorplan on the placed database.
+   * - F7
+     - Figures of the first draft did not follow from its table: 62.18 um channels, not
+       60; a 38.5 um top margin, not 40; a 120.52 um input strip, not 118.
+     - low
+     - Corrected in the plan.
+     - --

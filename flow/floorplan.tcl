@@ -149,51 +149,53 @@ proc macro_y {y direction} {
 }
 
 # Macro placement
-# Orientation puts each macro's working port toward the logic, which sits between
-# the background set and the impulse set below the channel row. R270 and MXR90
-# face port 1 east and port 0 west; R90 and MYR90 the reverse. Pairs are mirrored
-# so that their met3 pins meet in the channel between them.
+# The macros stand at the die's edges in three columns, each with its working read port
+# toward one logic region in the middle. The west column holds the symbol buffer and two
+# channel macros, written from the input strip along the west edge and read from the
+# east. The column against the notch holds the third channel macro and the background
+# set, the east column the impulse set, all read from the west. R270 and MXR90 face
+# port 1 east and port 0 west; R90 and MYR90 the reverse. Stacked pairs are mirrored so
+# that their control pins meet in the channel between them.
 set edge_gap 40.0
 set stack_gap 60.0
-set pair_gap 160.0
-set strip_gap 130.0
-set dout_strip 120.0
+set input_strip 120.0
 
-set sym_x [expr {$core_x0 + $edge_gap}]
-set background_x [expr {$sym_x + $macro_width + $pair_gap}]
-set lower_y [macro_y [expr {$core_y0 + $edge_gap}] up]
-set upper_y [macro_y [expr {$lower_y + $macro_height + $stack_gap}] up]
-set impulse_x [expr {$inner_x + $stack_gap}]
-set impulse_upper_y [macro_y [expr {$inner_y - $edge_gap - $macro_height}] down]
-set impulse_lower_y [macro_y [expr {$impulse_upper_y - $stack_gap - $macro_height}] down]
-set channel_y [macro_y [expr {$inner_y + $stack_gap}] up]
-set channel2_x [expr {$inner_x - $dout_strip - $macro_width}]
-set channel1_x [expr {$channel2_x - $strip_gap - $macro_width}]
-set channel0_x [expr {$channel1_x - $strip_gap - $macro_width}]
+set west_x [expr {$core_x0 + $input_strip}]
+set notch_column_x [expr {$inner_x - $edge_gap - $macro_width}]
+set east_x [expr {$core_x1 - $edge_gap - $macro_width}]
+set level_y [list [macro_y [expr {$core_y0 + $edge_gap}] up]]
+for {set level 1} {$level < 4} {incr level} {
+  lappend level_y [macro_y [expr {[lindex $level_y end] + $macro_height + $stack_gap}] up]
+}
+if {[lindex $level_y 3] + $macro_height > $core_y1 - $edge_gap / 2} {
+  error "four macros do not fit the west column"
+}
+if {[lindex $level_y 1] + $macro_height > $inner_y - $edge_gap} {
+  error "the east column reaches the notch"
+}
 
 set macro_plan [list \
-  u_sym0   $sym_x        $lower_y         MXR90 \
-  u_sym1   $sym_x        $upper_y         R270 \
-  u_bgcov0 $background_x $lower_y         MYR90 \
-  u_bgcov1 $background_x $upper_y         R90 \
-  u_imcov0 $impulse_x    $impulse_lower_y R270 \
-  u_imcov1 $impulse_x    $impulse_upper_y MXR90 \
-  u_chan0  $channel0_x   $channel_y       R270 \
-  u_chan1  $channel1_x   $channel_y       R270 \
-  u_chan2  $channel2_x   $channel_y       R270]
+  u_sym0   $west_x         [lindex $level_y 0] MXR90 \
+  u_sym1   $west_x         [lindex $level_y 1] R270 \
+  u_chan0  $west_x         [lindex $level_y 2] MXR90 \
+  u_chan1  $west_x         [lindex $level_y 3] R270 \
+  u_bgcov0 $notch_column_x [lindex $level_y 1] MXR90 \
+  u_bgcov1 $notch_column_x [lindex $level_y 2] R270 \
+  u_chan2  $notch_column_x [lindex $level_y 3] MYR90 \
+  u_imcov0 $east_x         [lindex $level_y 0] MXR90 \
+  u_imcov1 $east_x         [lindex $level_y 1] R270]
 
 foreach {unit x y orientation} $macro_plan {
   set inst [dict get $macros $unit]
   set x [macro_x $x]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  # place_macro checks the unturned outline against the core, so the east column would
+  # fail it; the location is set directly, as the lower left of the turned macro.
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus LOCKED
   puts [format "%-9s %-14s (%8.2f, %8.2f) %s" $unit [$inst getName] $x $y $orientation]
 }
 
-# Soft blockages
-# The placer would fill the channels between macros with logic and leave their mouths
-# congested. Only the strips in front of the read data edges stay open, for the
-# capture flops that must sit within about 120 um of the dout pins.
 proc macro_box {unit} {
   global macros dbu
   set box [[dict get $macros $unit] getBBox]
@@ -201,40 +203,42 @@ proc macro_box {unit} {
                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-set soft_regions {}
-foreach {lower upper} {u_sym0 u_sym1  u_bgcov0 u_bgcov1  u_imcov0 u_imcov1} {
-  lassign [macro_box $lower] x0 y0 x1 y1
-  lassign [macro_box $upper] - upper_y0
-  lappend soft_regions [list $x0 $y1 $x1 $upper_y0]
+# Routing channels
+# The gaps between stacked macros, the margins between a column and the core edge and
+# the strip beside the notch carry the wires of the macros beside them. Soft blockages
+# keep the placer's logic out of them, while repair can still put the drivers of the
+# macros' address and control pins there. Their rows stay whole: the met1 rails are
+# what joins the grid of the input strip, the logic region and the east edge into one
+# piece, since the met4 straps run north to south only, and whole rows get their taps.
+set halo 2.0
+set channels {}
+foreach {column units} {west {u_sym0 u_sym1 u_chan0 u_chan1} notch {u_bgcov0 u_bgcov1 u_chan2} east {u_imcov0 u_imcov1}} {
+  set boxes [lmap unit $units {macro_box $unit}]
+  lassign [lindex $boxes 0] x0 bottom x1
+  set x0 [expr {$x0 - $halo}]
+  set x1 [expr {$x1 + $halo}]
+  foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+    lappend channels [list $x0 [lindex $lower 3] $x1 [lindex $upper 1]]
+  }
+  set top [lindex $boxes end 3]
+  if {$column ne "notch"} { lappend channels [list $x0 $core_y0 $x1 $bottom] }
+  if {$column ne "east"} { lappend channels [list $x0 $top $x1 $core_y1] }
 }
-lassign [macro_box u_sym0] x0 y0
-lassign [macro_box u_sym1] - - - y1
-lappend soft_regions [list $core_x0 $core_y0 $x0 $y1]
-foreach unit {u_sym0 u_bgcov0 u_imcov0} {
-  lassign [macro_box $unit] x0 y0 x1
-  lappend soft_regions [list $x0 $core_y0 $x1 $y0]
-}
-foreach unit {u_sym1 u_bgcov1} {
-  lassign [macro_box $unit] x0 y0 x1 y1
-  lappend soft_regions [list $x0 $y1 $x1 [expr {min($y1 + $edge_gap, $inner_y)}]]
-}
-lassign [macro_box u_imcov1] x0 y0 x1 y1
-lappend soft_regions [list $x0 $y1 $x1 $inner_y]
-lassign [macro_box u_chan0] x0 y0
-lappend soft_regions [list $core_x0 $y0 $x0 [lindex [macro_box u_chan0] 3]]
-foreach unit {u_chan0 u_chan1 u_chan2} {
-  lassign [macro_box $unit] x0 y0 x1 y1
-  lappend soft_regions [list $x0 $inner_y $x1 $y0]
-}
-foreach region $soft_regions {
-  create_blockage -region $region -soft
+lassign [macro_box u_bgcov1] - - x1
+lappend channels [list $x1 $inner_y $inner_x $core_y1]
+lassign [macro_box u_imcov1] - - x1 y1
+lappend channels [list $x1 $core_y0 $core_x1 $y1]
+foreach channel $channels {
+  create_blockage -region $channel -soft
+  puts [format "routing channel (%.2f, %.2f) to (%.2f, %.2f)" {*}$channel]
 }
 
 # Pins
-# West edge: FFT opposite the symbol buffer, channel opposite the channel row, clock and
-# reset between them. South edge, below the logic: APB, then LLR and the impulse flag,
-# then scan under the impulse set. No pin sits on the notch edges. The pin placer
-# fails on the L outline, so pins go on the tracks by place_pin.
+# West edge: FFT opposite the symbol buffer and channel opposite the channel macros, with
+# clk and rst_n in the channel between them. South edge: LLR and the impulse flag under
+# the middle of the logic region, then APB, then scan under the impulse set. No pin
+# sits on the notch edges. The pin placer fails on the L outline, so pins go on the
+# tracks by place_pin.
 proc port_sort_key {name} {
   if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} { return [format "%s %05d" $base $index] }
   return "$name 00000"
@@ -273,18 +277,21 @@ proc place_pin_group {edge low high patterns} {
 }
 
 lassign [macro_box u_sym0] - fft_low
-lassign [macro_box u_sym1] - - - fft_high
-lassign [macro_box u_chan0] - chan_low - chan_high
-lassign [macro_box u_bgcov0] - - logic_low
-lassign [macro_box u_imcov0] logic_high - impulse_high
-set apb_high [expr {$logic_low + 0.45 * ($logic_high - $logic_low)}]
+lassign [macro_box u_sym1] - - logic_low fft_high
+lassign [macro_box u_chan0] - chan_low
+lassign [macro_box u_chan1] - - - chan_high
+lassign [macro_box u_bgcov0] logic_high
+lassign [macro_box u_imcov0] impulse_low
+set llr_low [expr {$logic_low + 0.25 * ($logic_high - $logic_low)}]
+set llr_high [expr {$logic_low + 0.75 * ($logic_high - $logic_low)}]
 
 place_pin_group west $fft_low $fft_high {fft_valid fft_index* fft_data*}
 place_pin_group west $fft_high $chan_low {rst_n clk}
 place_pin_group west $chan_low $chan_high {chan_valid chan_index* chan_data* chan_ready}
-place_pin_group south $logic_low $apb_high {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}
-place_pin_group south $apb_high $logic_high {llr_ready llr_valid llr_last llr_index* llr_data* impulse_flag}
-place_pin_group south $logic_high $impulse_high {test_mode scan_en scan_in* scan_out*}
+place_pin_group south $llr_low $llr_high {llr_ready llr_valid llr_last llr_index* llr_data* impulse_flag}
+place_pin_group south $logic_high $impulse_low {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}
+lassign [macro_box u_imcov0] - - impulse_high
+place_pin_group south $impulse_low $impulse_high {test_mode scan_en scan_in* scan_out*}
 
 # Taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2 -halo_width_y 2

@@ -34,18 +34,17 @@ source flow/clock_trunk.tcl
 
 # Capacity
 # The straps, rails and reserved tracks are obstructions already, so the adjustments
-# only keep room for pin access. With 0.45 to 0.15 on met1 to met4 the router left
-# 42,000 overflows over the north macro row, where nets went straight across rather
-# than round; with these it left 877 after 40 rounds (run R05).
-set_global_routing_layer_adjustment met1 0.15
-set_global_routing_layer_adjustment met2 0.10
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.0
+# keep room for pin access on met1 and met2 and for the detailed router's detours on
+# met3 and met4. Below 0.2 the map stops predicting the detailed router: with 0.15 to 0
+# on met1 to met4, 450 global overflows became 118,809 violations in its first round
+# (runs R05, R07).
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.20
+set_global_routing_layer_adjustment met4 0.20
 
 file mkdir $build/reports
 # Overflow is reported rather than fatal, so that the stage leaves its congestion map.
-# Each round takes up to a minute here, and 40 rounds took the overflow from 42,000 to
-# 877 in a trial on the same placement.
 global_route -congestion_iterations 40 -allow_congestion -verbose \
   -congestion_report_file $build/reports/5_grt_congestion.rpt
 
