@@ -389,10 +389,24 @@ a chain never overshoots. In run R05 this added 814 delay cells and about 3,500
 buffers, and the arrivals at the 1,102 leaf nets spread by 0.89 ns at ss_100C_1v60
 (6.23 to 7.12 ns) and 0.35 ns at ff_n40C_1v95 before routing.
 
-Clock nets that drive no register, macro or gate pin are trunks. They stay on met3 and
-met4 (``set_routing_layers -clock``, ``flow/clock_trunk.tcl``). A double-width rule for
-the tree's clkbuf_16 levels is defined but not assigned, since global routing ran four
-times slower with it and dropped it on the congested nets anyway. The SDC is read again once the tree is
+Clock nets that drive no register, macro or gate pin are trunks. In run R07, where only
+global routing was given their layers, the detailed router left met1 and met2 wires on
+3,545 of 4,648 trunks. So we route them first, in a stage of their own between the tree
+and global routing (``flow/clock_route.tcl``). Every cell on a trunk first gets a site
+of padding on each side, since two trunk pins side by side under a strap left a spacing
+violation between their via stacks that the router could not clear. Global and detailed
+routing then see only the trunk nets and only met3 and met4, so a trunk reaches each li1
+pin through a via stack and nowhere else leaves those layers. The detailed router would
+reroute them with the signals whatever their wire type, so the stage then makes each
+trunk a special net with its shapes as special wires and fixes its cells. The routing
+stage turns them back into ordinary routed nets after its last pass. The trunk stage
+was run on the tree of run R08 (4,988 trunk nets, no met1 or met2 outside the via
+stacks at pins); the routing stage with held trunks has not yet run end to end (run
+R13). A planned tree
+lists its trunk nets in ``build/flow/clock_trunk_nets.txt``, one a line, and otherwise
+every trunk of the built tree is routed. A double-width rule for the tree's clkbuf_16
+levels is defined but not assigned, since global routing ran four times slower with it
+and dropped it on the congested nets anyway. The SDC is read again once the tree is
 built, so that every port budget counts from the tree's mean arrival.
 
 Floorplan
@@ -435,20 +449,24 @@ which keeps the pins on both edges 1.02 um clear of them (design review R11).
 =========  ======  ==================  ===================  ===============================
 Macro      Orient  Lower left (um)     Read port            Other port
 =========  ======  ==================  ===================  ===============================
-u_sym0     MXR90   130.64, 51.68       port 1, east         port 0 west, ingest writes
-u_sym1     R270    130.64, 796.96      port 1, east         port 0 west, ingest writes
-u_chan0    MXR90   130.64, 1542.24     port 1, east         port 0 west, channel port
-u_chan1    R270    130.64, 2287.52     port 1, east         port 0 west, channel port
-u_bgcov0   MXR90   1345.04, 796.96     port 0, west         port 1 east, ingest variances
-u_bgcov1   R270    1345.04, 1542.24    port 0, west         port 1 east, unused
-u_chan2    MYR90   1345.04, 2287.52    port 1, west         port 0 east, channel port
-u_imcov0   MXR90   2552.08, 51.68      port 0, west         port 1 east, unused
-u_imcov1   R270    2552.08, 796.96     port 0, west         port 1 east, unused
+u_sym0     MXR90   130.64, 35.36       port 1, east         port 0 west, ingest writes
+u_sym1     R270    130.64, 780.64      port 1, east         port 0 west, ingest writes
+u_chan0    MXR90   130.64, 1525.92     port 1, east         port 0 west, channel port
+u_chan1    R270    130.64, 2271.20     port 1, east         port 0 west, channel port
+u_bgcov0   MXR90   1345.04, 780.64     port 0, west         port 1 east, ingest variances
+u_bgcov1   R270    1345.04, 1525.92    port 0, west         port 1 east, unused
+u_chan2    MYR90   1345.04, 2271.20    port 1, west         port 0 east, channel port
+u_imcov0   MXR90   2552.08, 35.36      port 0, west         port 1 east, unused
+u_imcov1   R270    2552.08, 780.64     port 0, west         port 1 east, unused
 =========  ======  ==================  ===================  ===============================
 
-The columns stand 40 um from the core edge (the west column 120.5 um, past the input
-strip), the macros of a column 62.2 um apart (60 um rounded up to the rows), and the
-top macros 38.5 um below the core's top edge. Stacked pairs are mirrored, so the
+The columns stand 40 um from the core's west and east edges (the west column 120.5 um,
+past the input strip) and the macros of a column 62.2 um apart, 24.5 um above the
+core's bottom edge and 54 um below its top. The heights follow from the global
+router's grid of 6.9 um tiles: every top edge lies 0.8 to 1.6 um above a grid line,
+since a tile that the edge cuts near its middle has no vertical capacity left for the
+pins on that edge (five overflows on the top edge of u_bgcov0 in run R11), and the
+macro is exactly 99 tiles tall. Stacked pairs are mirrored, so the
 control pins of their read ports (csb1, clk1) meet in the channel between them, and
 each chip select of port 0 sits 40 um from the port's corner, on the outer edge of the
 pair. The background set's csb0 pins are therefore on the edge of u_bgcov0 that faces
@@ -499,9 +517,9 @@ notes list the height of every bar (review case S1).
 
 Signals route on met1 to met4. The three manufacturability rules are applied by script
 from the installed kit: the reserved met4 tracks are routing obstructions outside the
-macros, clock trunks are restricted to met3 and met4 (``flow/clock_trunk.tcl``, for the
-clock tree stage), and every master with five or more signal pins gets one site of
-placement padding on each side (193 masters).
+macros, clock trunks are routed on met3 and met4 ahead of the signals
+(``flow/clock_route.tcl``), and every master with five or more signal pins gets one site
+of placement padding on each side (193 masters).
 
 Size
 ----

@@ -163,9 +163,24 @@ set input_strip 120.0
 set west_x [expr {$core_x0 + $input_strip}]
 set notch_column_x [expr {$inner_x - $edge_gap - $macro_width}]
 set east_x [expr {$core_x1 - $edge_gap - $macro_width}]
-set level_y [list [macro_y [expr {$core_y0 + $edge_gap}] up]]
+# Each macro's top edge sits 0.8 to 1.6 um above a line of the global router's grid
+# (15 met2 pitches, 6.9 um, from the die's origin). With the edge 3.4 um above one, the
+# tile it cuts had no vertical capacity and the pins on that edge overflowed (run R11).
+# The macro is exactly 99 tiles tall, so its bottom edge lies the same way.
+set met2 [$tech findLayer met2]
+set tile [expr {15 * [$met2 getPitchX] / double($dbu)}]
+proc macro_level {y} {
+  global macro_height tile
+  set y [macro_y $y up]
+  while {1} {
+    set above [expr {fmod($y + $macro_height, $tile)}]
+    if {$above >= 0.8 && $above <= 1.6} { return $y }
+    set y [macro_y [expr {$y + 0.1}] up]
+  }
+}
+set level_y [list [macro_level [expr {$core_y0 + $edge_gap / 2}]]]
 for {set level 1} {$level < 4} {incr level} {
-  lappend level_y [macro_y [expr {[lindex $level_y end] + $macro_height + $stack_gap}] up]
+  lappend level_y [macro_level [expr {[lindex $level_y end] + $macro_height + $stack_gap}]]
 }
 if {[lindex $level_y 3] + $macro_height > $core_y1 - $edge_gap / 2} {
   error "four macros do not fit the west column"

@@ -34,13 +34,14 @@ STAGE = $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn place cts grt route final spef gds views flow-ci flow-check flow-check-cases flow-clean
+.PHONY: synth floorplan pdn place cts clock-route grt route final spef gds views flow-ci flow-check flow-check-cases flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
+clock-route: $(FLOW_BUILD)/5_clock_route.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 final: $(FLOW_BUILD)/6_final.odb
@@ -81,7 +82,13 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_balance.tcl flow/padding.tcl flow/setup.tcl $(CONSTRAINTS)
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_cts.log flow/cts.tcl
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_cts.odb flow/grt.tcl flow/functional_eco.tcl flow/clock_trunk.tcl flow/padding.tcl $(CONSTRAINTS)
+# Clock trunks routed and held ahead of the signals, from the nets named in
+# clock_trunk_nets.txt when that file exists
+$(FLOW_BUILD)/5_clock_route.odb: $(FLOW_BUILD)/5_cts.odb flow/clock_route.tcl flow/clock_trunk.tcl flow/setup.tcl \
+  $(wildcard $(FLOW_BUILD)/clock_trunk_nets.txt)
+	$(STAGE) -log $(FLOW_BUILD)/logs/5_clock_route.log flow/clock_route.tcl
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_clock_route.odb flow/grt.tcl flow/functional_eco.tcl flow/clock_trunk.tcl flow/padding.tcl $(CONSTRAINTS)
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_1_grt.log flow/grt.tcl
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl

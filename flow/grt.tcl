@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/padding.tcl
-read_db $build/5_cts.odb
+read_db $build/5_clock_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_flow_dont_use
@@ -29,6 +29,8 @@ foreach mterm [$sram_master getMTerms] {
 puts "SRAM inputs with gate area: $sram_inputs"
 
 # Layers and trunks
+# The trunks held by flow/clock_route.tcl are special nets, which global routing leaves
+# as they are. The clock range covers any trunk that was left out of its list.
 set_routing_layers -signal met1-met4 -clock met3-met4
 source flow/clock_trunk.tcl
 

@@ -21,8 +21,9 @@ manufacturability:
 	REPORT_DIR=$(PHYS_REPORTS) CHECK_DB=$(CHECK_DB) $(CHECK) -log $(PHYS_REPORTS)/manufacturability.log \
 	  scripts/manufacturability.tcl
 
-# The moved cell, the wire on a reserved track and the met1 leg of a trunk must all be
-# listed, and an unrouted database must fail as not routed.
+# The moved cell, the wire on a reserved track and the met2 wire of a trunk must all be
+# listed, the via stack at that trunk's pin must not be, and an unrouted database must
+# fail as not routed.
 manufacturability-cases:
 	mkdir -p $(CASES)
 	$(MAKE_CASE) -log $(CASES)/manufacturability_case.log tests/cases/manufacturability/make_case.tcl
@@ -32,6 +33,7 @@ manufacturability-cases:
 	while read -r expected; do \
 	  grep -qF -- "$$expected" $(CASES)/bad/manufacturability.rpt || { echo "not listed: $$expected"; exit 1; }; \
 	done < $(CASES)/manufacturability.expect
+	test $$(grep -cF -- "$$(tail -n 1 $(CASES)/manufacturability.expect) " $(CASES)/bad/manufacturability.rpt) -eq 1
 	if $(MAKE) --no-print-directory manufacturability PHYS_REPORTS=$(CASES)/unrouted \
 	  CHECK_DB=$(CASE_DB) > /dev/null; then \
 	  echo "the unrouted database passed the manufacturability report"; exit 1; fi

@@ -47,6 +47,27 @@ if {$violations > $antenna_limit} {
   repair_antennas -ratio_margin 30
   detailed_route {*}$route_args
 }
+
+# Release the clock trunks
+# The trunks were routed and held as special nets by flow/clock_route.tcl, which keeps
+# them out of every routing pass above, antenna repair included. Their special wires go,
+# and the regular wire that they kept makes them ordinary routed nets again for the
+# antenna report, extraction and the final views.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL"} { error "held net [$net getName] has no regular wire to fall back on" }
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+  }
+  incr released
+}
+puts "clock trunk nets released: $released"
+
 check_antennas -report_file $build/reports/5_route_antennas.rpt
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -51,10 +51,13 @@ proc rule_result {rule checked problems {reason ""}} {
 }
 
 # Clock trunks on met3 and met4
-# A trunk net drives only clock buffers and inverters, as in flow/clock_trunk.tcl. Shapes
-# below met3 are allowed only inside a pin's bounding box grown by stub_reach on every
-# side, which is where the via stack from met3 lands on a buffer's li1 pin.
-set stub_reach [expr {round(2.0 * $dbu)}]
+# A trunk net drives only clock buffers and inverters, as in flow/clock_trunk.tcl. It
+# reaches each li1 pin through a via stack, so a li1, met1 or met2 shape of a trunk net
+# that lies wholly within stack_reach of the bounding box of one of its own pins counts
+# as via stack. Every other shape off met3 and met4 is an exception. The via enclosures
+# of a stack reach 0.2 um past its access point, and the router's minimum-area patch on
+# met2 a little further.
+set stack_reach [expr {round(0.5 * $dbu)}]
 set trunks {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -69,6 +72,10 @@ foreach net [$block getNets] {
 
 set problems {}
 set unrouted 0
+set trunk_pins 0
+set stack_shapes 0
+set layer_shapes {}
+set stack_layer_shapes {}
 foreach net $trunks {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -79,16 +86,24 @@ foreach net $trunks {
   set pins {}
   foreach iterm [$net getITerms] { lappend pins [$iterm getBBox] }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getBBox] }
+  incr trunk_pins [llength $pins]
   foreach shape [wire_shapes $wire] {
     lassign $shape layer x0 y0 x1 y1
-    if {[$layer getRoutingLevel] >= [$met3 getRoutingLevel] && [$layer getRoutingLevel] <= [$met4 getRoutingLevel]} continue
-    set at_pin 0
-    foreach box $pins {
-      if {$x0 >= [$box xMin] - $stub_reach && $x1 <= [$box xMax] + $stub_reach &&
-          $y0 >= [$box yMin] - $stub_reach && $y1 <= [$box yMax] + $stub_reach} { set at_pin 1 }
+    dict incr layer_shapes [$layer getName]
+    set level [$layer getRoutingLevel]
+    if {$level >= [$met3 getRoutingLevel] && $level <= [$met4 getRoutingLevel]} continue
+    set in_stack 0
+    if {$level < [$met3 getRoutingLevel]} {
+      foreach box $pins {
+        if {$x0 >= [$box xMin] - $stack_reach && $x1 <= [$box xMax] + $stack_reach &&
+            $y0 >= [$box yMin] - $stack_reach && $y1 <= [$box yMax] + $stack_reach} { set in_stack 1 }
+      }
     }
-    if {!$at_pin} {
-      lappend problems [format "%s %s (%s, %s) to (%s, %s), away from its pins" [$net getName] \
+    if {$in_stack} {
+      incr stack_shapes
+      dict incr stack_layer_shapes [$layer getName]
+    } else {
+      lappend problems [format "%s %s (%s, %s) to (%s, %s), outside the via stacks of its pins" [$net getName] \
         [$layer getName] [um $x0] [um $y0] [um $x1] [um $y1]]
     }
   }
@@ -100,6 +115,14 @@ if {![llength $trunks]} {
   set reason "not routed"
 }
 rule_result "clock trunks on met3 and met4" "[llength $trunks] nets" $problems $reason
+lappend rows [list "clock trunk via stacks at pins" "$trunk_pins pins" - "$stack_shapes shapes allowed"]
+set trunk_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || ![dict exists $layer_shapes [$layer getName]]} continue
+  set name [$layer getName]
+  set in_stack [expr {[dict exists $stack_layer_shapes $name] ? [dict get $stack_layer_shapes $name] : 0}]
+  lappend trunk_layers "$name [dict get $layer_shapes $name] ($in_stack in via stacks)"
+}
 
 # Padding of busy cells
 # Every cell with five or more signal pins keeps the one-site box on each side of it, in
@@ -206,7 +229,7 @@ set problems {}
 set routed 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire eq "NULL" || [$net isSpecial]} continue
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   incr routed
   foreach shape [wire_shapes $wire] {
     lassign $shape layer x0 y0 x1 y1
@@ -225,7 +248,8 @@ rule_result "reserved met4 tracks, signals" "$routed nets" $problems $reason
 set path [write_table manufacturability.rpt $rows]
 set channel [open $path a]
 puts $channel "
-Allowed: trunk shapes below met3 only within [um $stub_reach] um of a pin of the same net.
+Clock trunk shapes by layer: [join $trunk_layers {, }].
+Allowed: a li1, met1 or met2 shape of a clock trunk net only as part of the via stack at one of its pins, which means wholly within [um $stack_reach] um of the bounding box of a pin of the same net, and any other trunk shape off met3 and met4 is an exception.
 Free: a padding site holding nothing or filler, or lying past the end of its row.
 Blocked: a met4 shape outside the macros within [um $keep_clear] um of a reserved track's centre line."
 puts $channel "\nExceptions"

@@ -1,8 +1,9 @@
 # Bad input for the manufacturability report, from a database with a clock tree
 #
 # One busy cell is moved against its left neighbour, a met4 wire is drawn on a reserved
-# track, and a clock trunk net gets a met3 wire with a long met1 leg. The report must
-# list all three. The substrings it must contain go to manufacturability.expect.
+# track, and a clock trunk net gets a met2 wire beside the via stack at its pin. The
+# report must list all three. The substrings it must contain go to
+# manufacturability.expect, the last of them on exactly one line.
 
 set source_db build/flow/5_cts.odb
 if {[info exists ::env(CASE_DB)] && $::env(CASE_DB) ne ""} { set source_db $::env(CASE_DB) }
@@ -10,7 +11,6 @@ read_db $source_db
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set met1 [$tech findLayer met1]
 set met3 [$tech findLayer met3]
 set met4 [$tech findLayer met4]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -60,7 +60,10 @@ $encoder addPoint $track [expr {$y + round(20 * $dbu)}]
 $encoder end
 lappend expect "[$net getName] met4"
 
-# Trunk net with a met1 leg
+# Trunk net with a met2 wire
+# The first trunk gets a via stack from li1 to met3 at the middle of a pin, a met3 wire
+# up from it, and a met2 wire from 5 to 15 um east of the stack. Only the met2 wire may
+# be listed: the stack is allowed.
 set trunk NULL
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getWire] ne "NULL"} continue
@@ -76,18 +79,21 @@ foreach net [$block getNets] {
   }
 }
 if {$trunk eq "NULL"} { error "no clock trunk net in $source_db" }
+set li1 [$tech findLayer li1]
+set met2 [$tech findLayer met2]
 set box [[lindex [$trunk getITerms] 0] getBBox]
 set x [expr {([$box xMin] + [$box xMax]) / 2}]
 set y [expr {([$box yMin] + [$box yMax]) / 2}]
 $encoder begin [odb::dbWire_create $trunk]
-$encoder newPath $met3 ROUTED
+$encoder newPath $li1 ROUTED
 $encoder addPoint $x $y
+foreach via {L1M1_PR M1M2_PR M2M3_PR} { $encoder addTechVia [$tech findVia $via] }
 $encoder addPoint $x [expr {$y + round(30 * $dbu)}]
-$encoder newPath $met1 ROUTED
-$encoder addPoint $x $y
-$encoder addPoint [expr {$x + round(30 * $dbu)}] $y
+$encoder newPath $met2 ROUTED
+$encoder addPoint [expr {$x + round(5 * $dbu)}] $y
+$encoder addPoint [expr {$x + round(15 * $dbu)}] $y
 $encoder end
-lappend expect "[$trunk getName] met1"
+lappend expect "clock trunks on met3 and met4: [$trunk getName] met2"
 
 set case_dir build/phys/cases
 if {[info exists ::env(CASE_DIR)] && $::env(CASE_DIR) ne ""} { set case_dir $::env(CASE_DIR) }

@@ -79,7 +79,7 @@ sky130_sram_macros).
 | --- | --- |
 | `bash .ci/run` | the test command (60 to 80 minutes here): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the flow through placement; sign-off's early run on the placed database; the floorplan and scan check |
 | `make signoff` | the whole flow from the committed files to GDS, `signoff run` with `--record`, then the project's own checks below; outside CI |
-| `make synth floorplan pdn place cts grt route final gds spef` | the flow, stage by stage, into `build/flow/` (`ROUTE_END_ITER=` bounds the detailed router's rounds) |
+| `make synth floorplan pdn place cts clock-route grt route final gds spef` | the flow, stage by stage, into `build/flow/` (`ROUTE_END_ITER=` bounds the detailed router's rounds) |
 | `make manufacturability clock-skew clock-slew utilization` | the project's layout checks on `build/flow/6_final.odb` (`CHECK_DB=` for another, `CHECK_SPEF=` for extracted wires) |
 | `make picture`, `make routed-picture` | the placed picture (`PICTURE_STAGE=`), and met1 to met4 of the GDS |
 | `make scan-shift latency four-state` | the scan shift through every chain, the decision latency over the slot phases, the four-state run |
