@@ -371,23 +371,61 @@ on the impulse detector (open while any stage holds a carrier, design review R4)
 Clock tree
 ~~~~~~~~~~
 
-Each clock pin drives a clkbuf_16 placed 12 um inside the edge. Without it the board's
-driver (buf_4 in the constraints) sees the whole run to the root, about 0.35 pF, and the
-slew at the root reaches 1.5 ns at ss_100C_1v60. The tree builder then makes an H-tree
-of clkbuf_4 to clkbuf_16 from that buffer, with the SRAM and clock-gate pins balanced on
-their pin arrival (``-no_insertion_delay``).
+Both clocks get a planned tree from ``flow/cts.tcl`` and ``flow/clock_tree.tcl``. The
+root is a clkbuf_16 beside the pin, 12 um inside the edge and in the middle of the
+channel in front of it (clk at about (12, 1511) um, between the second and third macro
+of the west column). Without it the board's driver (buf_4 in the constraints) would see
+the whole run to the first branch point.
 
-The builder puts each gated branch below its gate, so the 30 gated groups arrive later
-than the free registers by the depth of their own branch. On this block that left the
-leaf nets 4 ns apart at ss_100C_1v60. ``flow/clock_balance.tcl`` therefore delays every
-leaf net that is early: a chain of clock cells goes ahead of the leaf's own buffer,
-which keeps driving the registers, or beside the sinks, ending in a clkbuf_8, where the
-leaf has no buffer of its own (an SRAM pin on a branch net). The steps are
-clkdlybuf4s50_1 (0.78 ns at ss_100C_1v60 and 0.31 ns at ff_n40C_1v95, about the tree's
-own ratio between the corners), then clkbuf_4 and clkbuf_1, each rounded down so that
-a chain never overshoots. In run R05 this added 814 delay cells and about 3,500
-buffers, and the arrivals at the 1,102 leaf nets spread by 0.89 ns at ss_100C_1v60
-(6.23 to 7.12 ns) and 0.35 ns at ff_n40C_1v95 before routing.
+Flat synthesis gives one clock gate for each enable, however many registers it drives
+(``u_detect_gate`` alone clocks 6,756), and a gated branch that spans the block can't
+be balanced against the free registers. So each gate's registers are split into groups
+of at most 8 registers within 50 um, and every group gets its own copy of the gate
+(the same sdlclkp_4 on the same CLK, GATE and SCE nets) at its middle. A copy is the
+same logic as its gate, and every register keeps its enable and its scan path.
+With groups of 20, the copies broke the 150 ps clock-pin slew at tt on 3,035 pins, and
+with groups of 10 one copy read 152 ps before routing.
+
+The registers of a clock, gated or not, are split into regions of at most 160 registers
+and 250 um. Each region gets two taps (clkbuf_16): one drives its free registers, the
+other the gate copies that clock most of their registers there. Each SRAM clock pin has
+a clkbuf_8 tap 10 um out from the pin. The tree builder builds only the tap nets
+(``clock_tree_synthesis -clk_nets``), so what lies above the taps stays as placed.
+
+The trunk runs from the root to the taps. Each branch point is a clkbuf_16 at the mean
+of the taps below it and drives up to four branches, split at the median across the
+longer side. A branch longer than 600 um gets clkbuf_16 repeaters, on whichever of its
+two L shapes keeps them in rows rather than on macros, so the trunk runs in the
+channels and over the logic. The trunk nets are every clock net whose loads are all
+clock buffers or delay cells, from the port down to the last buffer ahead of the
+registers, gates and macros. The stage lists them in ``clock_trunk_nets.txt`` for the
+routing, which keeps them on met3 and met4.
+
+The branches differ in length and the trees below the taps in depth, so the taps are
+balanced on the latest late arrival of their registers at ss_100C_1v60, as the skew
+check reads it. The late derate on an SRAM clock pin is larger than on a register's,
+so a midway arrival would have put the macros 0.3 ns early. Three steps do it.
+
+#. Within each gate tap, a light gate copy (one to a few registers) is about 0.25 ns
+   faster than a full one, so a copy 0.1 ns or more early gets a delay cell ahead of
+   its CLK.
+#. From the root down, every branch gets a chain of clkdlybuf4s50_1 (0.8 ns) and
+   clkbuf_2 (0.2 ns) for the part of the delay that all taps below it lack, rounded
+   down. Two rounds take up the real loads.
+#. The rest is taken by the tap cell itself, chosen from a ladder of clock buffers and
+   delay cells that give from 0.12 ns less to 0.6 ns more than a clkbuf_16.
+
+A resize drops the estimated parasitics of the cell's nets until they are estimated
+again, which reads about 0.1 ns early, so every trial is read after a resize. The SDC
+is read again once the tree is built, so that every port budget counts from the tree's
+mean arrival.
+
+On the placement of run R11 the planned tree reads 0.335 ns of skew at ss_100C_1v60,
+0.257 ns at tt_025C_1v80 and 0.190 ns at ff_n40C_1v95 (``make clock-skew``, estimated
+wires, macro clock pins included), 6.65 to 6.99 ns of latency at ss, and at most
+0.131 ns of slew at a register or macro clock pin at tt. It has 1,657 gate copies, 192
+taps, 111 trunk buffers and 311 balancing cells (run R15). Routed figures are not yet
+measured.
 
 Clock nets that drive no register, macro or gate pin are trunks. In run R07, where only
 global routing was given their layers, the detailed router left met1 and met2 wires on
@@ -402,12 +440,8 @@ trunk a special net with its shapes as special wires and fixes its cells. The ro
 stage turns them back into ordinary routed nets after its last pass. The trunk stage
 was run on the tree of run R08 (4,988 trunk nets, no met1 or met2 outside the via
 stacks at pins); the routing stage with held trunks has not yet run end to end (run
-R13). A planned tree
-lists its trunk nets in ``build/flow/clock_trunk_nets.txt``, one a line, and otherwise
-every trunk of the built tree is routed. A double-width rule for the tree's clkbuf_16
-levels is defined but not assigned, since global routing ran four times slower with it
-and dropped it on the congested nets anyway. The SDC is read again once the tree is
-built, so that every port budget counts from the tree's mean arrival.
+R13). A planned tree lists its trunk nets in ``build/flow/clock_trunk_nets.txt``, one a
+line, and otherwise every trunk of the built tree is routed.
 
 Floorplan
 ---------

@@ -79,7 +79,7 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl 
 	$(STAGE) -log $(FLOW_BUILD)/logs/4_place.log flow/place.tcl
 	$(STAGE) -log $(FLOW_BUILD)/logs/4_place_timing.log flow/report_timing.tcl
 
-$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_balance.tcl flow/padding.tcl flow/setup.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_tree.tcl flow/padding.tcl flow/setup.tcl $(CONSTRAINTS)
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_cts.log flow/cts.tcl
 
 # Clock trunks routed and held ahead of the signals, from the nets named in

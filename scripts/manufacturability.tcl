@@ -65,7 +65,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![regexp {__clk(buf|inv)} [$master getName]]} { set leaf 1 }
+    if {[$master isBlock] || ![regexp {__clk(buf|dlybuf4s[0-9]+|inv)_} [$master getName]]} { set leaf 1 }
   }
   if {!$leaf} { lappend trunks $net }
 }

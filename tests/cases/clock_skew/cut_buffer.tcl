@@ -5,9 +5,20 @@ set source_db build/flow/5_cts.odb
 if {[info exists ::env(CASE_DB)] && $::env(CASE_DB) ne ""} { set source_db $::env(CASE_DB) }
 read_db $source_db
 
+# A leaf buffer is a clock buffer whose output reaches register clock pins.
+proc register_loads {inst} {
+  set net [[$inst findITerm X] getNet]
+  set count 0
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { incr count }
+  }
+  return $count
+}
+
 set cut NULL
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} {
+  if {[regexp {__clkbuf_} [[$inst getMaster] getName]] && [register_loads $inst]} {
     set cut $inst
     break
   }

@@ -6,11 +6,22 @@ set source_db build/flow/5_cts.odb
 if {[info exists ::env(CASE_DB)] && $::env(CASE_DB) ne ""} { set source_db $::env(CASE_DB) }
 read_db $source_db
 
+# A leaf buffer is a clock buffer whose output reaches register clock pins.
+proc register_loads {inst} {
+  set net [[$inst findITerm X] getNet]
+  set count 0
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { incr count }
+  }
+  return $count
+}
+
 set weak NULL
 set most 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} continue
-  set loads [llength [[[$inst findITerm X] getNet] getITerms]]
+  if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
+  set loads [register_loads $inst]
   if {$loads > $most} {
     set most $loads
     set weak $inst
@@ -26,4 +37,4 @@ write_db $case_dir/clock_slew.odb
 set channel [open $case_dir/clock_slew.expect w]
 puts $channel "[$weak getName]/X slew"
 close $channel
-puts "case from $source_db: [$weak getName] is a clkbuf_1 driving [expr {$most - 1}] pins"
+puts "case from $source_db: [$weak getName] is a clkbuf_1 driving $most register clock pins"
