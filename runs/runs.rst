@@ -19,6 +19,11 @@ R06    placement   970cc0b (CI)     +0.130     0.000       +0.057     --        
 R07    sign-off    1bf14de          -1.102     -41.9       -0.059     450       24974  1.03        --
 R08    global rt.  453faba          -5.287     -535.3      --         13503     --     --          --
 R09    placement   453faba (CI)     +0.177     0.000       +0.054     --        --     --          --
+R11    placement   453faba          +0.234     0.000       +0.050     --        --     --          --
+R11    clock tree  453faba          +0.086     0.000       +0.058     --        --     --          --
+R11    global rt.  453faba          -2.261     -94.57      -0.125     486       --     --          --
+R12    placement   aeb25ed (CI)     -0.076     -0.550      +0.049     --        --     0.90        --
+R15    clock tree  453faba          +0.066     0.000       +0.093     --        --     --          --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -33,9 +38,20 @@ row blocked, through global routing, before repair (hold not read there). R09 is
 CI flow from a clean clone of commit 106346e with an empty home folder (81 minutes
 beside the R07 sign-off run; all seven CI checks passed).
 
+R10 is sign-off's rtl check before and after the RTL change of commit aeb25ed (no flow
+run). R11 is the data-flow floorplan on the netlist of commit 453faba through
+placement, the old clock tree and global routing (global routing before repair; hold
+there at ff). R12 is the CI flow from a clean clone of commit 76438ac (68.5 minutes, all
+seven CI checks passed), the first placement of the RTL of commit aeb25ed on the new
+floorplan; its area is the floorplan check's cell area. R13 is the clock trunk stage on
+the tree of R08 (no timing). R15 is the planned clock tree on the R11 placement, after
+repair.
+
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
 ``r05_clock_tree_and_routing.rst``, ``r07_routing_and_signoff.rst``,
-``r08_channel_blockage_trial.rst``. Pictures: ``r03_placed.png`` (R03a),
-``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to met4 of the GDS).
+``r08_channel_blockage_trial.rst``, ``r10_rtl_constant_registers.rst``,
+``r11_floorplan_trial.rst``, ``r12_ci_dry_run.rst``, ``r13_clock_trunk_stage.rst``,
+``r15_planned_clock_tree.rst``. Pictures: ``r03_placed.png`` (R03a),
+``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to met4 of the GDS), ``r12_placed.png`` (R12).
 ``signoff.csv`` is generated: ``signoff run --record`` wrote it in run R07.

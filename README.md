@@ -8,45 +8,50 @@ the noise covariance of that state, factors the whitened 2x2 channel and sends f
 sky130hd at 80 MHz, with nine sky130_sram_2kbyte_1rw1r_32x512_8 macros, on an L-shaped
 outline that leaves its northeast corner to the analog front end.
 
-![Routed mersey_nsd, run R07: met1 blue (mostly fill), met2 red, met3 green, met4 violet; SRAMs with their rings](runs/r07_routed_small.png)
+![Placed mersey_nsd, run R12: macros in three columns at the die's edges, their read ports toward one logic region](runs/r12_placed_small.png)
 
-The block is **not signed off**. The first full sign-off run (run R07, `signoff run
---record` from commit 0353ca8, both modes, all three corners, parasitics extracted by
-sign-off) ended **SIGNOFF FAIL**: 17 checks passed; rtl, routing, antenna, ir, drc,
-lvs, slack, clocks and electrical failed; size, macros and grid are open. Its layout is
-the R04 placement with the R05 clock tree, routed for only three rounds of the detailed
-router, so the route is unfinished (24,974 violations). Every miss stands in
-`signoff/pending`, and `runs/r07_routing_and_signoff.rst` gives the figures. Two causes
-were fixed since and checked on the same database: the fill's stream layers and the
-SRAM pins' slew limit. The RTL
-was frozen at commit 1bf14de; commit 453faba changed the form of the whitening delay
-lines after the freeze (reason in `doc/plan.rst`, RTL freeze), and no layout of it is
-routed yet. The block is one flat level, so its own timing is also the flat timing;
-sign-off's levels check has no hardened block to judge.
+The block is **not signed off**. The one full sign-off run so far (run R07, `signoff
+run --record` from commit 0353ca8, both modes, all three corners, parasitics extracted
+by sign-off) ended **SIGNOFF FAIL** on a layout whose route was unfinished (24,974
+violations after three rounds of the detailed router). Every miss stands in
+`signoff/pending`, and `runs/r07_routing_and_signoff.rst` gives the figures.
+
+Since then the floorplan was redesigned from the data flow (plan, Floorplan; review
+cases F1 to F7): the nine macros stand in three columns at the die's edges with their
+read ports toward one logic region of 4.1 mm2, twice the cell area and more, and the
+capture flops sit beside their read-data pins. The clock tree is planned (plan, Clock
+tree): gates copied next to their registers, taps, and a balanced trunk that a stage of
+its own routes on met3 and met4 ahead of the signals. The block's own static IR-drop
+analysis stands in for sign-off's (`make ir-drop`). The layout of the current RTL is
+placed (run R12) and judged at global routing (run R14); it is not yet routed or signed
+off. The RTL was frozen at commit 1bf14de; commits 453faba and aeb25ed changed its form
+after the freeze, each for a sign-off report (plan, RTL freeze), and sign-off's rtl
+check now passes (run R10). The block is one flat level, so its own timing is also the
+flat timing; sign-off's levels check has no hardened block to judge.
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 | --- | --- | --- | --- |
 | Core clock | 12.5 ns at ss_100C_1v60, 0.38 ns setup uncertainty | sign-off, func: setup -1.102 ns at ss (128 endpoints, 41.9 ns in all), on the unfinished route | R07, 0353ca8 |
-| Core clock, placed | as above, estimated parasitics, ideal clocks | +0.177 ns setup at ss, +0.054 ns hold at ff (CI flow) | R09, 106346e |
+| Core clock, placed | as above, estimated parasitics, ideal clocks | -0.076 ns setup at ss (TNS -0.550 ns), +0.049 ns hold at ff (CI flow, new floorplan) | R12, 76438ac |
 | Hold | 50 ps uncertainty | sign-off: -0.099 ns at tt, -0.059 ns at ff, -0.011 ns at ss (at most 5 endpoints, SRAM write data) | R07, 0353ca8 |
 | Throughput | one carrier every 6 cycles | bench_carrier_cycles 6 (sign-off's bench) | R07, 0353ca8 |
 | Last carrier to first covariance read | at most 9 cycles | 8 cycles in all six slot phases (`make latency`) | R07, 8ef1151 |
-| Starting utilization | 45% | 44.8% of the L core from the synthesized area | R07, 8ef1151 (`make utilization`) |
+| Starting utilization | 45% | 44.8% of the L core from the synthesized area; 47.1% placed | R07, 8ef1151 (`make utilization`); R12 |
 | Final utilization | -- | 48.9% of the L core (cells and macros), 6_final.odb | R07, 8ef1151 (`make utilization`) |
-| Cells | about 38,000 | 121,508 synthesized (117,786 logic cells) for the R07 layout; 121,787 for commit 453faba | R07, 0353ca8 and 453faba |
-| Core clock skew | 0.6 ns | 2.015 ns at ss, 1.287 ns at tt, 0.945 ns at ff (9,822 register and 18 macro clock pins, extracted wires) | R07, 8ef1151 (`make clock-skew`) |
-| Clock slew | the SDC's 0.75 ns | 1.655 ns at ss (18 pins over), 1.166 ns at tt (14), 0.970 ns at ff (1), worst u_chan2 clk0, both modes | R07, 8ef1151 (`make clock-slew`) |
-| Global routing overflow | none before detailed routing | 450 (R05 global routes, routed in R07); 13,503 in the trial R08 | R05, R07, R08 |
+| Cells | about 38,000 (limit 120,000) | 121,617 synthesized (117,907 logic cells) for commit aeb25ed; sign-off's size check passes | R10, aeb25ed |
+| Core clock skew | 0.6 ns | planned tree before routing: 0.335 ns at ss, 0.257 ns at tt, 0.190 ns at ff (macro clock pins included); routed R07 tree: 2.015, 1.287, 0.945 ns | R15, 6f32122; R07 |
+| Clock slew | the SDC's 0.75 ns; 150 ps at clock pins at tt | planned tree before routing: 0.502 ns worst at ss, 131 ps at clock pins at tt; routed R07 tree: 1.655 ns at ss | R15; R07 (`make clock-slew`) |
+| Global routing overflow | none before detailed routing | R14: see below; 486 on the first placement of the new floorplan, all at macro top edges (R11); 450 in R05 | R11, R14 |
 | Detailed routing | no violation | 24,974 after 3 rounds; sign-off: 4,684 shorts, 1,478 LVS shorts, 6,774 DRC rule violations | R07, 0353ca8 |
-| Static IR drop | 3% per rail | not measured: sign-off's check needs each supply in one piece, which only the chip's met5 makes | R07, 0353ca8 |
+| Static IR drop | 3% per rail | own analysis, chip's met5 at the platform's pitch, SRAMs fed by the chip: 0.086% on VDD, 0.045% on VSS (routed R07 database); sign-off's check is a 'tool:' row | R07 database, e0a04fc (`make ir-drop`) |
 | Power | -- | 214.4 mW on the workload (SRAMs as Liberty states them) | R07, 0353ca8 |
-| Manufacturability rules | zero exceptions on the routed database | padding: 0 of 15,654 cells; reserved met4 tracks: 0 supply shapes, 0 signal wires; clock trunks: 11,342 met1 and met2 shapes on 3,545 of 4,648 trunk nets | R07, 8ef1151 (`make manufacturability`) |
+| Manufacturability rules | zero exceptions on the routed database | R07: padding 0 of 15,654 cells, reserved met4 tracks 0 and 0, clock trunks 11,342 met1 and met2 shapes; trunk stage on R08's tree: 0 exceptions, met1 and met2 only in via stacks at pins | R07; R13 (`make manufacturability`) |
 | Scan chains | eight, shift through every chain | all eight pass in Verilator and Icarus on the routed netlist | R07, 8ef1151 (`make scan-shift`) |
 | Four-state reset | no control output unknown | passes on the synthesized netlist of the R07 layout | R07, 8ef1151 (`make four-state`) |
-| Bench coverage | 90% lines and branches | passes (3 of 3 items); 99.6% lines, 99.0% branches in R06 | R07, 0353ca8 |
-| Mutants | 26 of 30, 14 of 20 in control | passes; survivors 28, 30 and 92, the three argued in doc/plan.rst | R07, 0353ca8 |
+| Bench coverage | 90% lines and branches | 99.64% lines, 98.99% branches | R10, aeb25ed |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control; the three survivors argued in doc/plan.rst | R10, aeb25ed |
 | Gate-level simulation, equivalence | bench on both netlists; final equal to synthesized | gatesim 22 of 22; equiv 6 of 6 | R07, 0353ca8 |
 
 What is open is listed in `signoff/pending` and in the run records.
@@ -80,7 +85,7 @@ sky130_sram_macros).
 | `bash .ci/run` | the test command (60 to 80 minutes here): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the flow through placement; sign-off's early run on the placed database; the floorplan and scan check |
 | `make signoff` | the whole flow from the committed files to GDS, `signoff run` with `--record`, then the project's own checks below; outside CI |
 | `make synth floorplan pdn place cts clock-route grt route final gds spef` | the flow, stage by stage, into `build/flow/` (`ROUTE_END_ITER=` bounds the detailed router's rounds) |
-| `make manufacturability clock-skew clock-slew utilization` | the project's layout checks on `build/flow/6_final.odb` (`CHECK_DB=` for another, `CHECK_SPEF=` for extracted wires) |
+| `make manufacturability clock-skew clock-slew utilization ir-drop` | the project's layout checks on `build/flow/6_final.odb` (`CHECK_DB=` for another, `CHECK_SPEF=` for extracted wires) |
 | `make picture`, `make routed-picture` | the placed picture (`PICTURE_STAGE=`), and met1 to met4 of the GDS |
 | `make scan-shift latency four-state` | the scan shift through every chain, the decision latency over the slot phases, the four-state run |
 | `make *-cases` | each own check on its bad input, which it must reject |
