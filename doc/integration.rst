@@ -10,9 +10,11 @@ Outline and pins
 
 The block is an L, 3020 um square with its northeast notch (from x = 1812 um, y =
 1661 um) left to the analog front end. The hand-off LEF is to state the L with an
-OVERLAP outline; it is not written yet, since the block is not routed. No pin, wire or strap of the block enters the notch. Signal pins are on met3
-and met4 on the west edge (FFT, channel, clk, rst_n) and the south edge (APB, LLR,
-impulse flag, scan). The pin order will come with the hand-off views.
+OVERLAP outline; it is not written yet, since the block is not routed. No pin, wire or
+strap of the block enters the notch. Signal pins are on met3 on the west edge (FFT
+opposite the symbol buffer, clk and rst_n, then channel, from south to north) and on
+met2 on the south edge (LLR and impulse flag under the middle of the logic, then APB,
+then scan). The pin order will come with the hand-off views.
 
 Every port expects a driver no stronger than sky130_fd_sc_hd__buf_4 and a load of 10 fF,
 and the port budgets of the interface (FFT input 5.0 ns, channel 6.3 ns, LLR 5.6 ns,
