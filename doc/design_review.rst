@@ -11,7 +11,12 @@ logic region (3.98 ns of logic and at most 5.1 mm of buffered met3 at 0.48 ns/mm
 of slack at the worst place, estimated from Liberty tables); every read port in use
 faces rows, and 27.56 fF leaves 120 um of met3 to one flop input, with the 32 pins at
 least 11.56 um apart; the pin sides; the west and east edges of every column 1.38 and
-1.60 um from a reserved track's centre line. Each
+1.60 um from a reserved track's centre line. The planned clock tree then had a fresh
+reading of its own, given the requirements and the clocking sections, which added
+cases C1 to C7. Its cases that held: a balance at ss holds at tt and ff (0.081, 0.042
+and 0.034 ns between modelled branches, the cells' ff to ss ratios 0.30 to 0.46), the
+enable nets of the gate copies leave 8.6 ns at ss once buffered, hold at the SRAM write
+data and at the capture flops, pclk and its crossings. Each
 row gives the failing case, its severity, the fix now in the plan and the test or run
 that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
 
@@ -203,3 +208,62 @@ that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
      - low
      - Corrected in the plan.
      - --
+   * - C1
+     - Clock slew is read at register and macro pins at tt, while the requirement asks
+       for every clock tree pin at every corner, built to the limit at ss. A model of a
+       branch point driving four 600 um branches gives 0.81 ns at ss; a gate copy on 8
+       flops over 110 um 0.226 ns at ss.
+     - high
+     - ``make clock-slew`` already reads every clock tree pin (buffers, gates, delay
+       cells, clock pins) at all three corners in both modes against the SDC's 0.75 ns,
+       and ``make signoff`` fails on any pin over. On the planned tree it read 0.502 ns
+       at worst at ss (run R15), so the modelled branch load is not what was built.
+     - ``make clock-slew`` on the routed database.
+   * - C2
+     - The SRAM's 10% derate is a cell derate, which OpenSTA does not apply to the
+       arrival at the macro's clock pin; if the taps were balanced on a derated arrival,
+       the macros would arrive 0.31 ns early in sign-off's timing at ss.
+     - medium
+     - Open: the tree is balanced on the arrivals that ``make clock-skew`` reads; the
+       macro pins' arrivals are to be compared with sign-off's clocks check on the
+       routed database, and the balance moved to the plain 5% clock derate if they
+       differ.
+     - Sign-off's clocks and slack checks on the next routed database.
+   * - C3
+     - Seven SRAM clock pins face areas that the first floorplan draft left without
+       rows (the channels and the margins), where no tap could stand.
+     - medium
+     - The channels keep their rows under soft blockages, and the taps of run R15 were
+       placed there. Unused ports (port 1 of the impulse set and of u_bgcov1) still get
+       a clock.
+     - ``make clock-slew`` at those pins.
+   * - C4
+     - Port budgets count from the tree's mean arrival, so the chip must clock the
+       block's neighbours 6.8 ns after the clock pin at ss (3.9 ns at tt, 2.7 ns at
+       ff); counted from the pin, the LLR output would miss 5.6 ns by 0.8 to 1.1 ns.
+     - medium
+     - The integration notes state the insertion delay per corner; the hand-off Liberty
+       is to carry it.
+     - doc/integration.rst; the hand-off views.
+   * - C5
+     - A net that drives gate copies and the delay cells ahead of light copies counts
+       as a leaf net, although it lies between the root and a buffer before the leaves,
+       so it may route off met3 and met4.
+     - medium
+     - Open: derive the trunk list by walking from the root, as the rule reads, and
+       compare it with ``clock_trunk_nets.txt``.
+     - The manufacturability report on the routed database.
+   * - C6
+     - Shift-mode hold between flops whose clock paths split near the root carries
+       about 0.26 ns of OCV at ff, more than a scan flop's clock-to-Q.
+     - low
+     - The flow's SDC leaves scan_en free, so hold repair covers the shift paths, and
+       sign-off times hold in shift mode.
+     - Sign-off's slack check, shift mode.
+   * - C7
+     - The clock root's position in the plan, (12, 1511) um, predates the macros'
+       move down by 16.32 um.
+     - low
+     - The pin and the root are placed by query from the macro positions; the plan's
+       figure is approximate.
+     - scripts/check_floorplan (pin sides).

@@ -19,7 +19,10 @@ then scan). The pin order will come with the hand-off views.
 Every port expects a driver no stronger than sky130_fd_sc_hd__buf_4 and a load of 10 fF,
 and the port budgets of the interface (FFT input 5.0 ns, channel 6.3 ns, LLR 5.6 ns,
 impulse flag 6.9 ns, APB 12.5 ns) count from the mean clock arrival at the block's
-registers.
+registers. So the chip must clock the block's neighbours that much after the clk pin:
+the planned tree's insertion delay was 6.65 to 6.99 ns at ss_100C_1v60, 3.79 to 4.05 ns
+at tt_025C_1v80 and 2.59 to 2.78 ns at ff_n40C_1v95 before routing (run R15). The
+hand-off Liberty will carry the routed figures.
 
 Routing
 -------
