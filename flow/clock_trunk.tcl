@@ -5,7 +5,9 @@
 # the -clock layer range.
 
 set_routing_layers -clock met3-met4
-create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
+if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
+  create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
+}
 
 proc clock_trunk_nets {} {
   set trunks {}

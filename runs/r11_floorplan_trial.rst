@@ -65,5 +65,7 @@ above a tile line (commit 4318156); the macro is exactly 99 tiles tall. Run R14 
 it. The same placement on the netlist of commit aeb25ed (run R12's database) gave 517
 overflows and -0.945 ns before repair.
 
-This run's repair at global routing was still running when the records were written,
-and no detailed routing was started, since the global routes still overflow.
+The repair at global routing gave no result: after about 70 minutes of repair_design,
+repair_timing started from -1.121 ns at ss (TNS -51.0 ns), and the run was then
+terminated from outside before it ended. No detailed routing was started, since the
+global routes still overflow.
