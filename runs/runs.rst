@@ -23,6 +23,9 @@ R11    placement   453faba          +0.234     0.000       +0.050     --        
 R11    clock tree  453faba          +0.086     0.000       +0.058     --        --     --          --
 R11    global rt.  453faba          -2.261     -94.57      -0.125     486       --     --          --
 R12    placement   aeb25ed (CI)     -0.076     -0.550      +0.049     --        --     0.90        --
+R14    placement   aeb25ed (CI)     +0.058     0.000       +0.049     --        --     0.90        --
+R14    clock tree  aeb25ed          +0.023     0.000       +0.074     --        --     --          --
+R14    global rt.  aeb25ed          -0.972     -38.68      -0.218     0         --     --          --
 R15    clock tree  453faba          +0.066     0.000       +0.093     --        --     --          --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
@@ -44,14 +47,16 @@ placement, the old clock tree and global routing (global routing before repair; 
 there at ff). R12 is the CI flow from a clean clone of commit 76438ac (68.5 minutes, all
 seven CI checks passed), the first placement of the RTL of commit aeb25ed on the new
 floorplan; its area is the floorplan check's cell area. R13 is the clock trunk stage on
-the tree of R08 (no timing). R15 is the planned clock tree on the R11 placement, after
-repair.
+the tree of R08 (no timing). R14 is the CI flow from a clean clone of commit 4318156
+(57.7 minutes, all seven passed) taken on through the planned tree, the trunk stage and
+global routing (before repair). R15 is the planned clock tree on the R11 placement,
+after repair.
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
 ``r05_clock_tree_and_routing.rst``, ``r07_routing_and_signoff.rst``,
 ``r08_channel_blockage_trial.rst``, ``r10_rtl_constant_registers.rst``,
 ``r11_floorplan_trial.rst``, ``r12_ci_dry_run.rst``, ``r13_clock_trunk_stage.rst``,
-``r15_planned_clock_tree.rst``. Pictures: ``r03_placed.png`` (R03a),
-``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to met4 of the GDS), ``r12_placed.png`` (R12).
+``r14_global_routing_clean.rst``, ``r15_planned_clock_tree.rst``. Pictures: ``r03_placed.png`` (R03a),
+``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14).
 ``signoff.csv`` is generated: ``signoff run --record`` wrote it in run R07.
