@@ -49,3 +49,10 @@ session's records were written, so the repaired slack at global routing is not h
 Detailed routing has not started. Not measured on this database: the register
 clock-pin slew at tt against 150 ps, and whether the 0.2 adjustments predict the
 detailed router (the first detailed round will tell).
+
+Pins against the logic that drives them: the max-log unit's registers centre on (1797,
+763) um, in the band under the notch column, while the LLR pins span x = 882 to 1129 um
+on the south edge; the register bank centres on (1820, 287) um, beside the APB pins at
+x = 2065 to 2515 um. The LLR pins are therefore still 700 um west of their logic, and
+moving them under it is the next floorplan change. Ingest (310, 587) and the channel
+port (112, 2185) sit in the input strip beside their pins, as planned.
