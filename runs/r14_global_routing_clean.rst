@@ -24,6 +24,9 @@ clock slew           0.589 ns at worst at ss, 0.394 ns at tt, 0.308 ns at ff,
                      0.75 ns (``make clock-slew``)
 trunk stage          765 trunk nets routed on met3 and met4, 0 violations, 0
                      nets without wires, 13,546 shapes held, 1,148 cells fixed
+logic checks         sign-off's structure, equiv (6 of 6) and rtl (7 of 7) pass
+                     on the clock-tree database, 1,657 gate copies included
+                     (``-D stage=5_cts --only rtl,structure,equiv``)
 global routing       0 overflows, usage 29.7% (met1 34.2%, met2 36.9%, met3
                      20.3%, met4 23.9%), 7.69 m of wire, adjustments 0.45,
                      0.35, 0.20 and 0.20

@@ -40,8 +40,8 @@ Sign-off's structure check passed on the tree's database. Its equivalence check 
 on 365 registers of the whitening unit, the same 532 points as on the placed database
 before the tree: that trial's ``1_synth.v`` had been rewritten from the RTL of commit
 aeb25ed after the placement was made from the older netlist, so the two did not match.
-Equivalence of a layout with gate copies is therefore not yet shown; it comes with the
-next full sign-off run. The tree is 35 ps over the aim of 0.3 ns at ss that leaves
+On the tree of run R14, built the same way on a matching netlist, sign-off's structure,
+equiv (6 of 6) and rtl (7 of 7) checks passed, gate copies included. The tree is 35 ps over the aim of 0.3 ns at ss that leaves
 room for routing, the spread under each gate tap is what remains, and no routed skew
 has been measured. The bad inputs of the skew and slew checks were rewritten to find
 the leaf buffers by their register loads, since the tree builder's leaf names changed,
