@@ -500,8 +500,8 @@ core's bottom edge and 54 um below its top. The heights follow from the global
 router's grid of 6.9 um tiles: every top edge lies 0.8 to 1.6 um above a grid line,
 since a tile that the edge cuts near its middle has no vertical capacity left for the
 pins on that edge (five overflows on the top edge of u_bgcov0 in run R11), and the
-macro is exactly 99 tiles tall. So placed, the global routes had no overflow (run
-R14). Stacked pairs are mirrored, so the
+macro is exactly 99 tiles tall. So placed, the first global route had no overflow
+(run R14). Stacked pairs are mirrored, so the
 control pins of their read ports (csb1, clk1) meet in the channel between them, and
 each chip select of port 0 sits 40 um from the port's corner, on the outer edge of the
 pair. The background set's csb0 pins are therefore on the edge of u_bgcov0 that faces

@@ -32,6 +32,10 @@ global routing       0 overflows, usage 29.7% (met1 34.2%, met2 36.9%, met3
                      0.35, 0.20 and 0.20
 before repair        setup -0.972 ns at ss (TNS -38.7 ns), hold -0.333 ns at
                      ss and -0.218 ns at ff
+after repair         setup +0.029 ns at ss, hold +0.283 ns at ss and +0.050 ns
+                     at ff; the incremental global routes of the repair left 3
+                     tiles one over (capacity 13 or 14) at x = 1021 to 1069 um,
+                     y = 1697 to 1731 um, in the logic band
 ===================  ==========================================================
 
 ::
@@ -44,12 +48,13 @@ before repair        setup -0.972 ns at ss (TNS -38.7 ns), hold -0.333 ns at
    met4            344834         82231           23.85%             0 /  0 /  0
    Total          2729423        811616           29.74%             0 /  0 /  0
 
-The global routes needed none of the router's extra rounds. The first global route of
+The first global route needed none of the router's extra rounds. The three tiles
+left after repair lie side by side in the middle of the band, among whitening delay
+lines and a gate copy's net, and are one track over each. The first global route of
 the trunk stage itself had failed once: the trunk rule that ``flow/clock_trunk.tcl``
 defines was already in the database that the trunk stage saved (ODB-1005), which
 commit b41d65a fixed. The global-routing stage's repair was still running when this
-session's records were written, so the repaired slack at global routing is not here.
-Detailed routing has not started. Not measured on this database: the register
+session's first records were written; it ended at 00:18 with the figures above. Not measured on this database: the register
 clock-pin slew at tt against 150 ps, and whether the 0.2 adjustments predict the
 detailed router (the first detailed round will tell).
 

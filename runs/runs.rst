@@ -26,6 +26,7 @@ R12    placement   aeb25ed (CI)     -0.076     -0.550      +0.049     --        
 R14    placement   aeb25ed (CI)     +0.058     0.000       +0.049     --        --     0.90        --
 R14    clock tree  aeb25ed          +0.023     0.000       +0.074     --        --     --          --
 R14    global rt.  aeb25ed          -0.972     -38.68      -0.218     0         --     --          --
+R14    after rep.  aeb25ed          +0.029     0.000       +0.050     3         --     --          --
 R15    clock tree  453faba          +0.066     0.000       +0.093     --        --     --          --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
@@ -49,7 +50,8 @@ seven CI checks passed), the first placement of the RTL of commit aeb25ed on the
 floorplan; its area is the floorplan check's cell area. R13 is the clock trunk stage on
 the tree of R08 (no timing). R14 is the CI flow from a clean clone of commit 4318156
 (57.7 minutes, all seven passed) taken on through the planned tree, the trunk stage and
-global routing (before repair). R15 is the planned clock tree on the R11 placement,
+global routing (overflow of the first global route, then after repair and its
+incremental routes). R15 is the planned clock tree on the R11 placement,
 after repair.
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,

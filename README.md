@@ -23,8 +23,8 @@ capture flops sit beside their read-data pins. The clock tree is planned (plan, 
 tree): gates copied next to their registers, taps, and a balanced trunk that a stage of
 its own routes on met3 and met4 ahead of the signals. The block's own static IR-drop
 analysis stands in for sign-off's (`make ir-drop`). The layout of the current RTL is
-placed, has its planned tree and held trunks, and its global routes have no overflow
-(run R14); it is not yet detail-routed or signed off. The RTL was frozen at commit 1bf14de; commits 453faba and aeb25ed changed its form
+placed, has its planned tree and held trunks, and its first global route has no
+overflow (run R14); it is not yet detail-routed or signed off. The RTL was frozen at commit 1bf14de; commits 453faba and aeb25ed changed its form
 after the freeze, each for a sign-off report (plan, RTL freeze), and sign-off's rtl
 check now passes (run R10). The block is one flat level, so its own timing is also the
 flat timing; sign-off's levels check has no hardened block to judge.
@@ -34,7 +34,7 @@ flat timing; sign-off's levels check has no hardened block to judge.
 | Target | Specification | Result | Run, commit |
 | --- | --- | --- | --- |
 | Core clock | 12.5 ns at ss_100C_1v60, 0.38 ns setup uncertainty | sign-off, func: setup -1.102 ns at ss (128 endpoints, 41.9 ns in all), on the unfinished route | R07, 0353ca8 |
-| Core clock, placed | as above, estimated parasitics, ideal clocks | +0.058 ns setup at ss, +0.049 ns hold at ff (CI flow); after the planned tree and repair +0.023 ns setup at ss, +0.074 ns hold at ff | R14, 4318156 |
+| Core clock, placed | as above, estimated parasitics, ideal clocks | +0.058 ns setup at ss, +0.049 ns hold at ff (CI flow); at global routing after repair +0.029 ns setup at ss, +0.050 ns hold at ff | R14, 4318156 |
 | Hold | 50 ps uncertainty | sign-off: -0.099 ns at tt, -0.059 ns at ff, -0.011 ns at ss (at most 5 endpoints, SRAM write data) | R07, 0353ca8 |
 | Throughput | one carrier every 6 cycles | bench_carrier_cycles 6 (sign-off's bench) | R07, 0353ca8 |
 | Last carrier to first covariance read | at most 9 cycles | 8 cycles in all six slot phases (`make latency`) | R07, 8ef1151 |
@@ -43,7 +43,7 @@ flat timing; sign-off's levels check has no hardened block to judge.
 | Cells | about 38,000 (limit 120,000) | 121,617 synthesized (117,907 logic cells) for commit aeb25ed; sign-off's size check passes | R10, aeb25ed |
 | Core clock skew | 0.6 ns | planned tree before routing: 0.340 ns at ss, 0.262 ns at tt, 0.180 ns at ff (9,810 register and 18 macro clock pins); routed R07 tree: 2.015, 1.287, 0.945 ns | R14 (`make clock-skew`); R07 |
 | Clock slew | the SDC's 0.75 ns; 150 ps at clock pins at tt | planned tree before routing: 0.589 ns worst at ss over 16,066 clock network pins (R14), 131 ps at clock pins at tt (R15); routed R07 tree: 1.655 ns at ss | R14, R15; R07 (`make clock-slew`) |
-| Global routing overflow | none before detailed routing | 0 with adjustments of 0.45, 0.35, 0.20 and 0.20; 486 before the macros were aligned to the router's tiles (R11); 450 in R05 | R14, 4318156 |
+| Global routing overflow | none before detailed routing | 0 at the first global route with adjustments of 0.45, 0.35, 0.20 and 0.20, 3 tiles one over after repair; 486 before the macros were aligned to the router's tiles (R11); 450 in R05 | R14, 4318156 |
 | Detailed routing | no violation | 24,974 after 3 rounds; sign-off: 4,684 shorts, 1,478 LVS shorts, 6,774 DRC rule violations | R07, 0353ca8 |
 | Static IR drop | 3% per rail | own analysis, chip's met5 at the platform's pitch, SRAMs fed by the chip: 0.086% on VDD, 0.045% on VSS (routed R07 database); sign-off's check is a 'tool:' row | R07 database, e0a04fc (`make ir-drop`) |
 | Power | -- | 214.4 mW on the workload (SRAMs as Liberty states them) | R07, 0353ca8 |
