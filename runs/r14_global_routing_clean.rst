@@ -53,10 +53,10 @@ left after repair lie side by side in the middle of the band, among whitening de
 lines and a gate copy's net, and are one track over each. The first global route of
 the trunk stage itself had failed once: the trunk rule that ``flow/clock_trunk.tcl``
 defines was already in the database that the trunk stage saved (ODB-1005), which
-commit b41d65a fixed. The global-routing stage's repair was still running when this
-session's first records were written; it ended at 00:18 with the figures above. Not measured on this database: the register
-clock-pin slew at tt against 150 ps, and whether the 0.2 adjustments predict the
-detailed router (the first detailed round will tell).
+commit b41d65a fixed. The stage took 70 minutes, most of it in repair_design. Not
+measured on this database: the register clock-pin slew at tt against 150 ps, and
+whether the 0.2 adjustments predict the detailed router (the first detailed round will
+tell).
 
 Pins against the logic that drives them: the max-log unit's registers centre on (1797,
 763) um, in the band under the notch column, while the LLR pins span x = 882 to 1129 um
