@@ -28,6 +28,7 @@ R14    clock tree  aeb25ed          +0.023     0.000       +0.074     --        
 R14    global rt.  aeb25ed          -0.972     -38.68      -0.218     0         --     --          --
 R14    after rep.  aeb25ed          +0.029     0.000       +0.050     3         --     --          --
 R15    clock tree  453faba          +0.066     0.000       +0.093     --        --     --          --
+R16    route (1)   aeb25ed          --         --          --         3         25423  --          --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -52,13 +53,15 @@ the tree of R08 (no timing). R14 is the CI flow from a clean clone of commit 431
 (57.7 minutes, all seven passed) taken on through the planned tree, the trunk stage and
 global routing (overflow of the first global route, then after repair and its
 incremental routes). R15 is the planned clock tree on the R11 placement,
-after repair.
+after repair. R16 is one round of the detailed router on the R14 global routes; DRC is
+the router's count, and the stage then crashed before writing.
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
 ``r05_clock_tree_and_routing.rst``, ``r07_routing_and_signoff.rst``,
 ``r08_channel_blockage_trial.rst``, ``r10_rtl_constant_registers.rst``,
 ``r11_floorplan_trial.rst``, ``r12_ci_dry_run.rst``, ``r13_clock_trunk_stage.rst``,
-``r14_global_routing_clean.rst``, ``r15_planned_clock_tree.rst``. Pictures: ``r03_placed.png`` (R03a),
+``r14_global_routing_clean.rst``, ``r15_planned_clock_tree.rst``,
+``r16_first_detailed_round.rst``. Pictures: ``r03_placed.png`` (R03a),
 ``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14).
 ``signoff.csv`` is generated: ``signoff run --record`` wrote it in run R07.

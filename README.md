@@ -44,7 +44,7 @@ flat timing; sign-off's levels check has no hardened block to judge.
 | Core clock skew | 0.6 ns | planned tree before routing: 0.340 ns at ss, 0.262 ns at tt, 0.180 ns at ff (9,810 register and 18 macro clock pins); routed R07 tree: 2.015, 1.287, 0.945 ns | R14 (`make clock-skew`); R07 |
 | Clock slew | the SDC's 0.75 ns; 150 ps at clock pins at tt | planned tree before routing: 0.589 ns worst at ss over 16,066 clock network pins (R14), 131 ps at clock pins at tt (R15); routed R07 tree: 1.655 ns at ss | R14, R15; R07 (`make clock-slew`) |
 | Global routing overflow | none before detailed routing | 0 at the first global route with adjustments of 0.45, 0.35, 0.20 and 0.20, 3 tiles one over after repair; 486 before the macros were aligned to the router's tiles (R11); 450 in R05 | R14, 4318156 |
-| Detailed routing | no violation | 24,974 after 3 rounds; sign-off: 4,684 shorts, 1,478 LVS shorts, 6,774 DRC rule violations | R07, 0353ca8 |
+| Detailed routing | no violation | new floorplan: 25,423 after the first round (R07's routes: 118,809), then a crash of the router with the trunks held; R07: 24,974 after 3 rounds, sign-off 4,684 shorts, 1,478 LVS shorts, 6,774 DRC rule violations | R16; R07, 0353ca8 |
 | Static IR drop | 3% per rail | own analysis, chip's met5 at the platform's pitch, SRAMs fed by the chip: 0.086% on VDD, 0.045% on VSS (routed R07 database); sign-off's check is a 'tool:' row | R07 database, e0a04fc (`make ir-drop`) |
 | Power | -- | 214.4 mW on the workload (SRAMs as Liberty states them) | R07, 0353ca8 |
 | Manufacturability rules | zero exceptions on the routed database | R07: padding 0 of 15,654 cells, reserved met4 tracks 0 and 0, clock trunks 11,342 met1 and met2 shapes; trunk stage on R08's tree: 0 exceptions, met1 and met2 only in via stacks at pins | R07; R13 (`make manufacturability`) |
