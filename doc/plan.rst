@@ -439,8 +439,10 @@ reroute them with the signals whatever their wire type, so the stage then makes 
 trunk a special net with its shapes as special wires and fixes its cells. The routing
 stage turns them back into ordinary routed nets after its last pass. The trunk stage
 was run on the tree of run R08 (4,988 trunk nets, no met1 or met2 outside the via
-stacks at pins); the routing stage with held trunks has not yet run end to end (run
-R13). A planned tree lists its trunk nets in ``build/flow/clock_trunk_nets.txt``, one a
+stacks at pins). The routing stage with held trunks has not yet run end to end: on
+the routes of run R14 the router crashed in its access-point write after its first
+round (runs R13, R16), as it does for nets held so in a session read from a database,
+so the stage is to route from the DEF. A planned tree lists its trunk nets in ``build/flow/clock_trunk_nets.txt``, one a
 line, and otherwise every trunk of the built tree is routed.
 
 Floorplan
