@@ -56,7 +56,7 @@ incremental routes). R15 is the planned clock tree on the R11 placement,
 after repair. R16 is one round of the detailed router on the R14 global routes; DRC is
 the router's count, and the stage then crashed before writing. The CI flow from a clean
 clone of commit b41d65a, the last change to what CI runs in this series, passed all seven
-checks in 57.4 minutes (placement not kept apart from R14's, which it repeats).
+checks in 57.4 minutes (its placement was not compared with R14's).
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
