@@ -8,13 +8,10 @@ set block [ord::get_db_block]
 
 # Trunk list
 # build/flow/clock_trunk_nets.txt (one net a line) names the nets of a planned tree.
-# Without it every trunk net of the built tree is routed here. The planned list leaves
-# out the nets that drive gate copies together with the delay cells ahead of light
-# copies (review case C5), which the rule counts as trunks too. Held with them, their
-# registers and gates were fixed, and repair then failed on them: a fixed capture flop
-# upsized at a row end could not be legalized, and with the fixed cells kept from
-# repair it stopped on a gate's enable (RSZ-3006, run R19). So they are not held, and
-# the manufacturability report lists their shapes off met3 and met4.
+# Without it every trunk net of the built tree is routed here. flow/cts.tcl builds the
+# tree so that no clock net drives clock cells together with registers, gates or macros
+# (review case C5), since holding such a net fixed its registers and gates and repair
+# then failed on them (run R19). The list must therefore hold every trunk by the rule.
 set list_file $build/clock_trunk_nets.txt
 if {[file exists $list_file]} {
   set channel [open $list_file]
@@ -26,7 +23,8 @@ if {[file exists $list_file]} {
     if {$net eq "NULL"} { error "$list_file names $name, which is not a net of 5_cts.odb" }
     lappend listed $net
   }
-  puts "clock trunk nets: [llength $listed] from $list_file, [expr {[llength $trunks] - [llength $listed]}] more by the rule, not held"
+  puts "clock trunk nets: [llength $listed] from $list_file, [llength $trunks] by the rule"
+  if {[llength $listed] != [llength $trunks]} { error "the trunk list and the rule disagree" }
   set trunks $listed
 }
 if {![llength $trunks]} { error "no clock trunk nets to route" }

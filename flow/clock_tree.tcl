@@ -363,9 +363,17 @@ proc tap_copies {tap} {
 # clock pin, chosen from the ladder. A weaker gate would do the same but breaks the
 # clock-pin slew at tt. The cells are all inserted before any is resized, since
 # insertion needs the parasitics estimated afresh after a resize (EST-0104).
+#
+# A delay cell must not share a net with gate copies, since a net that drives a delay
+# cell is a trunk and is held, which fixes its loads. So the delay cell takes the copy
+# off its leaf net and is driven from the net ahead of the leaf buffer, in place of
+# that buffer. When every load of a leaf net needs a delay, or the leaf net is the
+# tap's own, the cells go on the leaf net itself.
 proc delay_gate_copies {clock ladder} {
   set block [ord::get_db_block]
-  set delays {}
+
+  # Early copies by leaf net
+  set early {}
   foreach tap [$block getInsts] {
     if {![regexp "^${clock}_gate_tap_" [$tap getName]]} continue
     set copies [lassign [tap_copies $tap] latest]
@@ -376,18 +384,55 @@ proc delay_gate_copies {clock ladder} {
       foreach iterm [$cell getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_pin $iterm }
       }
-      set name ${clock}_gate_delay_[incr ::clock_tree_serial]
-      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -location [instance_center $cell] \
-        -load_pins [get_pins [$cell getName]/[[$clock_pin getMTerm] getName]] -buffer_name $name -net_name ${name}_net]
-      lappend delays [list [get_full_name $buffer] $probe $time [expr {$latest - $time}]]
+      dict lappend early [$clock_pin getNet] [list $clock_pin $probe $time [expr {$latest - $time}]]
     }
   }
+
+  # Delay cells on leaf nets, then on branches of their own
+  set inline {}
+  set branches {}
+  dict for {leaf copies} $early {
+    set loads 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    if {$loads > [llength $copies] && ![regexp "^${clock}_" [$leaf_buffer getName]]} {
+      set parent [[$leaf_buffer findITerm A] getNet]
+      foreach copy $copies { lappend branches [list $parent {*}$copy] }
+    } else {
+      lappend inline {*}$copies
+    }
+  }
+  set delays {}
+  foreach copy $inline {
+    lassign $copy clock_pin probe time need
+    set cell [$clock_pin getInst]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -location [instance_center $cell] \
+      -load_pins [get_pins [$cell getName]/[[$clock_pin getMTerm] getName]] \
+      -buffer_name ${clock}_gate_delay_[incr ::clock_tree_serial] -net_name ${clock}_gate_delay_${::clock_tree_serial}_net]
+    lappend delays [list [get_full_name $buffer] $probe $time $need]
+  }
+  foreach branch $branches {
+    lassign $branch parent clock_pin probe time need
+    set name ${clock}_gate_delay_[incr ::clock_tree_serial]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] $name]
+    place_instance $buffer {*}[instance_center [$clock_pin getInst]]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $output
+    $clock_pin disconnect
+    $clock_pin connect $output
+    lappend delays [list $name $probe $time $need]
+  }
   estimate_parasitics -placement
+
   foreach delay $delays {
     lassign $delay name probe time need
     closest_master [$block findInst $name] $ladder $probe [expr {$need - ([pin_arrival $probe] - $time)}]
   }
-  return [llength $delays]
+  puts "gate copies, $clock: [llength $delays] delayed, [llength $branches] of them from the net ahead of the leaf buffer"
 }
 
 # What the chains leave, below the smallest step, is taken up by the tap itself: of

@@ -1,12 +1,10 @@
 # Mersey-NSD clock trunks on met3 and met4, sourced before global routing
 #
 # The rule's trunk runs from the root to the last buffer before the leaves, so every
-# clock net that drives a clock buffer, inverter or delay cell is a trunk net, whatever
-# else it drives. A net that drives only registers, macros and clock gates is a leaf
-# net. An earlier test counted a net as a leaf as soon as one of its loads was no
-# buffer; in the R14 tree that left out 136 nets that drive gate copies together with
-# the delay cells ahead of light copies (review case C5). The global router keeps
-# non-leaf clock nets within the -clock layer range.
+# clock net that drives a clock buffer, inverter or delay cell is a trunk net. A net
+# that drives only registers, macros and clock gates is a leaf net, and flow/cts.tcl
+# leaves no net that drives both (review case C5). The global router keeps non-leaf
+# clock nets within the -clock layer range.
 
 set_routing_layers -clock met3-met4
 if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {

@@ -42,10 +42,13 @@ lappend tap_nets {*}[plant_clock pclk 160 250 8 50]
 
 # Local trees below the taps
 # Only the tap nets are built, so the trunk above them stays as placed. The gate
-# copies' outputs are left out, since each drives its own group directly.
+# copies' outputs are left out, since each drives its own group directly. Dummy loads
+# are turned off, because the tree builder hangs them on leaf nets beside the sinks,
+# and a clock buffer or inverter there makes the leaf net a trunk. In run R19 they sat
+# on 115 of the 157 nets that drove clock cells together with sinks.
 clock_tree_synthesis -clk_nets $tap_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 arrival_spread clk
@@ -61,7 +64,7 @@ foreach cell {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2 clkd
 }
 
 # Gate copies within each tap
-foreach clock {clk pclk} { puts "gate copies, $clock: [delay_gate_copies $clock $ladder] delayed" }
+foreach clock {clk pclk} { delay_gate_copies $clock $ladder }
 estimate_parasitics -placement
 
 # Trunk balancing
@@ -112,22 +115,34 @@ report_design_area
 
 # Trunk nets for routing
 # Every clock net from a port down to the last buffer ahead of the registers, gates and
-# macros, that is every clock net whose loads are all clock buffers or delay cells.
+# macros, that is every clock net that drives a clock buffer, inverter or delay cell.
+# Holding a trunk fixes all its cells, so the stage stops on a trunk that also drives
+# registers, gates or macros.
 set trunk_nets {}
+set mixed_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK" && ![regexp {^p?clk_(pad|trunk|root)} [$net getName]]} continue
-  set loads 0
-  set leaf 0
+  set cells 0
+  set sinks 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    incr loads
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![regexp {__clk(buf|dlybuf4s[0-9]+|inv)_} [$master getName]]} { set leaf 1 }
+    if {![$master isBlock] && [regexp {__clk(buf|dlybuf4s[0-9]+|inv)_} [$master getName]]} {
+      incr cells
+    } else {
+      incr sinks
+    }
   }
-  if {$loads && !$leaf} {
-    $net setSigType CLOCK
-    lappend trunk_nets [$net getName]
+  if {!$cells} continue
+  if {$sinks} {
+    lappend mixed_nets [$net getName]
+    continue
   }
+  $net setSigType CLOCK
+  lappend trunk_nets [$net getName]
+}
+if {[llength $mixed_nets]} {
+  error "[llength $mixed_nets] clock nets drive clock cells together with sinks, first [lindex $mixed_nets 0]"
 }
 set channel [open $build/clock_trunk_nets.txt w]
 puts $channel [join [lsort $trunk_nets] \n]
