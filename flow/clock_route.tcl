@@ -81,43 +81,7 @@ if {$violations || [llength $open_nets]} { error "clock trunks not routed clean"
 # after detailed routing (flow/route.tcl). Its guides are removed, since the detailed
 # router reports every held net that keeps them (DRT-0218, guide not connected to the
 # design). The trunks' cells are fixed.
-set path_iterator [odb::dbWirePathItr]
-set wire_path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set held_shapes 0
-set fixed_cells {}
-foreach net $trunks {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set swire [odb::dbSWire_create $net ROUTED]
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $wire_path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        odb::dbSBox_create $swire $via $x $y COREWIRE
-      } else {
-        set direction [expr {[$shape getDX] < [$shape getDY] ? $odb::dbSBox_VERTICAL : $odb::dbSBox_HORIZONTAL}]
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
-          COREWIRE $direction
-      }
-      incr held_shapes
-    }
-  }
-  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-  $net setSpecial
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      dict set fixed_cells $inst 1
-    }
-  }
-}
-puts "held clock trunk nets: [llength $trunks], $held_shapes shapes, [dict size $fixed_cells] cells fixed"
+set fixed_cells [hold_trunk_nets $trunks]
+puts "held clock trunk nets: [llength $trunks], $fixed_cells cells fixed"
 
 write_db $build/5_clock_route.odb

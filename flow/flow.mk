@@ -199,12 +199,14 @@ route-def-cases:
 	python3 flow/route_def.py hold tests/cases/route_def/grt.def $(ROUTE_DEF_CASES)/held.def \
 	  $(ROUTE_DEF_CASES)/entries.txt $(ROUTE_DEF_CASES)/names.txt
 	grep -q "^    - clknet_1 ( u1 X ) ( u2 A ) + USE CLOCK$$" $(ROUTE_DEF_CASES)/held.def
+	grep -q "^      NEW met3 220 + SHAPE COREWIRE ( 5110 350 ) ( 5110 650 ) ;$$" $(ROUTE_DEF_CASES)/held.def
 	grep -q "^NETS 1 ;$$" $(ROUTE_DEF_CASES)/held.def
 	test "$$(cat $(ROUTE_DEF_CASES)/names.txt)" = clknet_1
 	python3 flow/route_def.py splice $(ROUTE_DEF_CASES)/held.def $(ROUTE_DEF_CASES)/entries.txt \
 	  $(ROUTE_DEF_CASES)/spliced.def
 	grep -q "^SPECIALNETS 1 ;$$" $(ROUTE_DEF_CASES)/spliced.def
-	grep -A1 "^    - clknet_1 " $(ROUTE_DEF_CASES)/spliced.def | grep -q "ROUTED met3 ( 1000 500 ) ( 5000 500 ) ;"
+	grep -A2 "^    - clknet_1 " $(ROUTE_DEF_CASES)/spliced.def | grep -q "ROUTED met3 ( 1000 500 ) ( 5000 500 )$$"
+	grep -A2 "^    - clknet_1 " $(ROUTE_DEF_CASES)/spliced.def | grep -q "NEW met3 ( 5000 500 ) RECT ( 0 -150 220 150 ) ;"
 	! python3 flow/route_def.py hold tests/cases/route_def/bad_count.def $(ROUTE_DEF_CASES)/bad.def \
 	  $(ROUTE_DEF_CASES)/bad_entries.txt $(ROUTE_DEF_CASES)/bad_names.txt 2> $(ROUTE_DEF_CASES)/bad_count.log
 	grep -q "NETS declares 3 entries, 2 read" $(ROUTE_DEF_CASES)/bad_count.log

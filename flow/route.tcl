@@ -9,11 +9,13 @@
 
 source flow/setup.tcl
 source flow/padding.tcl
+# ROUTE_STEP names the files of the routing stage (5_2) or of the ECO stage (5_4).
+set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "5_2"}]
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(SRAM_FLOW_LEF)
-read_def $build/5_2_held.def
-read_guides $build/5_2_route.guide
+read_def $build/${step}_held.def
+read_guides $build/${step}_route.guide
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_flow_dont_use
@@ -26,11 +28,11 @@ set held 0
 foreach net [$block getNets] {
   if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || ![llength [$net getSWires]]} {
-    error "held net [$net getName] lacks its pins or its special wires in 5_2_held.def"
+    error "held net [$net getName] lacks its pins or its special wires in ${step}_held.def"
   }
   incr held
 }
-if {!$held} { error "5_2_held.def holds no clock trunk" }
+if {!$held} { error "${step}_held.def holds no clock trunk" }
 puts "held clock trunk nets: $held"
 
 # SRAM antenna gate area, as in flow/grt.tcl: the LEF read here has none.
@@ -86,7 +88,7 @@ puts "met4 bands between macro pin stubs: $bands"
 set end_iter 20
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} { set end_iter $::env(ROUTE_END_ITER) }
 set route_args [list -verbose 1 -droute_end_iter $end_iter \
-  -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 5]
+  -output_drc $build/reports/${step}_route_drc.rpt -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
 # Routing violations listed in the router's report. The report stops at 10,000 of a
@@ -98,7 +100,7 @@ proc route_violations {path} {
   close $file
   return $count
 }
-set violations [route_violations $build/reports/5_route_drc.rpt]
+set violations [route_violations $build/reports/${step}_route_drc.rpt]
 puts "routing violations listed after detailed routing: $violations"
 
 # Antennas
@@ -107,15 +109,16 @@ puts "routing violations listed after detailed routing: $violations"
 # into a finished route started the next pass at 31,449 violations. So one round of
 # repair runs only for a few nets, and only on a clean route; otherwise the routing
 # stage's antenna report lists what is open.
-set antenna_nets_limit 100
+# The ECO pass (5_4) starts from a finished route, so it repairs every antenna net.
+set antenna_nets_limit [expr {$step eq "5_4" ? 2000 : 100}]
 set antenna_nets [check_antennas]
 puts "antenna nets after detailed routing: $antenna_nets"
 if {$antenna_nets > 0 && $antenna_nets <= $antenna_nets_limit && $violations == 0} {
   repair_antennas
   detailed_route {*}$route_args
-  set violations [route_violations $build/reports/5_route_drc.rpt]
+  set violations [route_violations $build/reports/${step}_route_drc.rpt]
   puts "routing violations listed after antenna repair: $violations"
 } elseif {$antenna_nets > 0} {
   puts "antenna repair skipped: $antenna_nets nets, $violations routing violations"
 }
-write_def $build/5_2_routed.def
+write_def $build/${step}_routed.def

@@ -17,6 +17,11 @@ special wires, and afterwards puts back each trunk's regular entry.
       Removes the held nets from both sections of the routed DEF and puts back their
       saved NETS entries, so that the trunks are regular routed nets again.
 
+  route_def.py guides OLD_GUIDES NEW_GUIDES DEF OUT_GUIDES
+      For the ECO pass: every regular net of DEF gets its guides from NEW_GUIDES (the
+      nets routed again) or else from OLD_GUIDES (the routing stage's), since the
+      global router of the ECO gives guides only to the nets without a wire.
+
 Any entry that cannot be read stops the script.
 """
 import re
@@ -72,6 +77,34 @@ def connections(text, path, name):
     return groups
 
 
+PATCH = re.compile(r"(?:NEW|\+ ROUTED) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+
+
+def patches(text, path, name):
+    """The minimum-area patches (RECT) of a regular entry as special wire lines."""
+    result = []
+    for line in text:
+        if " RECT " not in line:
+            continue
+        match = PATCH.search(line)
+        if not match:
+            sys.exit("%s: cannot read a patch of %s: %s" % (path, name, line.strip()[:80]))
+        layer = match.group(1)
+        x, y, x1, y1, x2, y2 = (int(value) for value in match.groups()[1:])
+        x1, x2 = sorted((x + x1, x + x2))
+        y1, y2 = sorted((y + y1, y + y2))
+        width, height = x2 - x1, y2 - y1
+        if width >= height and height % 2 == 0:
+            result.append("      NEW %s %d + SHAPE COREWIRE ( %d %d ) ( %d %d )"
+                          % (layer, height, x1, (y1 + y2) // 2, x2, (y1 + y2) // 2))
+        elif width % 2 == 0:
+            result.append("      NEW %s %d + SHAPE COREWIRE ( %d %d ) ( %d %d )"
+                          % (layer, width, (x1 + x2) // 2, y1, (x1 + x2) // 2, y2))
+        else:
+            sys.exit("%s: patch of %s has no even side: %s" % (path, name, line.strip()[:80]))
+    return result
+
+
 def rebuild(lines, spans, special, nets):
     start_s, end_s = spans["SPECIALNETS"]
     start_n, end_n = spans["NETS"]
@@ -97,6 +130,7 @@ def hold(in_def, held_def, trunk_entries, names_file):
         sys.exit("%s: no net stands in both SPECIALNETS and NETS, so no trunk is held" % in_def)
     held_set = set(held)
     new_special = []
+    patch_count = 0
     for name, text in special:
         if name in held_set:
             # A special entry names only its port (the root net's PIN clk); the cells'
@@ -111,6 +145,13 @@ def hold(in_def, held_def, trunk_entries, names_file):
             first = first.split(" + ", 1)
             first = " + " + first[1] if len(first) == 2 else ""
             text = [head + first] + text[1:]
+            added = patches(net_text[name], in_def, name)
+            if added:
+                last = text[-1].rstrip()
+                if not last.endswith(" ;") or not re.match(r"^\s*(NEW|\+ ROUTED) ", last):
+                    sys.exit("%s: special entry of %s does not end on a wire" % (in_def, name))
+                text = text[:-1] + [last[:-2]] + added[:-1] + [added[-1] + " ;"]
+                patch_count += len(added)
         new_special.append((name, text))
     new_nets = [(name, text) for name, text in nets if name not in held_set]
     with open(held_def, "w") as handle:
@@ -120,7 +161,8 @@ def hold(in_def, held_def, trunk_entries, names_file):
             handle.write("\n".join(net_text[name]) + "\n")
     with open(names_file, "w") as handle:
         handle.write("".join(name + "\n" for name in held))
-    print("held nets: %d, special entries %d, regular entries %d" % (len(held), len(new_special), len(new_nets)))
+    print("held nets: %d, patches %d, special entries %d, regular entries %d"
+          % (len(held), patch_count, len(new_special), len(new_nets)))
 
 
 def splice(routed_def, trunk_entries, out_def):
@@ -157,10 +199,59 @@ def splice(routed_def, trunk_entries, out_def):
           % (len(saved), len(new_special), len(new_nets)))
 
 
+def read_guides(path):
+    """Guide blocks of a guide file by net name."""
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    blocks = {}
+    index = 0
+    while index < len(lines):
+        name = lines[index].strip()
+        if not name:
+            index += 1
+            continue
+        if index + 1 >= len(lines) or lines[index + 1].strip() != "(":
+            sys.exit("%s: no guide block after %s" % (path, name))
+        end = index + 2
+        while end < len(lines) and lines[end].strip() != ")":
+            end += 1
+        if end == len(lines):
+            sys.exit("%s: guide block of %s does not end" % (path, name))
+        blocks[name] = lines[index:end + 1]
+        index = end + 1
+    return blocks
+
+
+def guides(old_guides, new_guides, in_def, out_guides):
+    lines, spans = read_sections(in_def)
+    nets = entries(lines, *spans["NETS"], in_def, "NETS")
+    old = read_guides(old_guides)
+    new = read_guides(new_guides)
+    out = []
+    counts = {"new": 0, "old": 0, "none": 0}
+    for name, _ in nets:
+        if name in new:
+            out.extend(new[name])
+            counts["new"] += 1
+        elif name in old:
+            out.extend(old[name])
+            counts["old"] += 1
+        else:
+            counts["none"] += 1
+    missing = sorted(set(new) - {name for name, _ in nets})
+    if missing:
+        sys.exit("%s: %d routed nets are not in %s, first %s" % (new_guides, len(missing), in_def, missing[0]))
+    with open(out_guides, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    print("guides: %d nets from the ECO, %d from the routing stage, %d without" % (counts["new"], counts["old"], counts["none"]))
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 6 and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "splice":
         splice(*sys.argv[2:])
+    elif len(sys.argv) == 6 and sys.argv[1] == "guides":
+        guides(*sys.argv[2:])
     else:
         sys.exit(__doc__)

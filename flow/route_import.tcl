@@ -6,10 +6,12 @@
 
 source flow/setup.tcl
 source flow/padding.tcl
+set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "5_2"}]
+set routed_db [expr {[info exists ::env(ROUTE_DB)] ? $::env(ROUTE_DB) : "5_route"}]
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(SRAM_FLOW_LEF)
-read_def $build/5_2_spliced.def
+read_def $build/${step}_spliced.def
 set block [ord::get_db_block]
 
 set sram_master [[ord::get_db] findMaster $::env(SRAM)]
@@ -40,13 +42,13 @@ foreach obstruction [$block getObstructions] {
 }
 puts "met4 bands removed: $bands"
 
-set channel [open $build/5_2_trunk_nets.txt]
+set channel [open $build/${step}_trunk_nets.txt]
 set names [lsearch -all -inline -not [split [read $channel] \n] {}]
 close $channel
 set released 0
 foreach name $names {
   set net [$block findNet $name]
-  if {$net eq "NULL"} { error "trunk net $name is missing from 5_2_spliced.def" }
+  if {$net eq "NULL"} { error "trunk net $name is missing from ${step}_spliced.def" }
   if {[$net isSpecial] || [$net getWire] eq "NULL"} { error "trunk net $name is not a routed regular net" }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -57,7 +59,7 @@ foreach name $names {
 if {!$released} { error "no clock trunk released" }
 puts "clock trunk nets released: $released"
 
-check_antennas -report_file $build/reports/5_route_antennas.rpt
+check_antennas -report_file $build/reports/${routed_db}_antennas.rpt
 
 # A DEF carries the supply connections but not the rules that made them, so the rules
 # of flow/pdn.tcl are given again for the filler cells and the antenna diodes.
@@ -80,7 +82,7 @@ foreach inst [$block getInsts] {
 }
 if {$unpowered} { error "$unpowered supply pins without a net after global_connect" }
 report_design_area
-write_db $build/5_route.odb
+write_db $build/$routed_db.odb
 
 # Opens and shorts are sign-off's to judge; the stage only says whether any net is open.
 puts "every net routed: [design_is_routed]"

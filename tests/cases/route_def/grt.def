@@ -10,7 +10,8 @@ SPECIALNETS 2 ;
 END SPECIALNETS
 NETS 2 ;
     - clknet_1 ( u1 X ) ( u2 A ) + USE CLOCK
-      + ROUTED met3 ( 1000 500 ) ( 5000 500 ) ;
+      + ROUTED met3 ( 1000 500 ) ( 5000 500 )
+      NEW met3 ( 5000 500 ) RECT ( 0 -150 220 150 ) ;
     - n1 ( u2 X ) ( u3 A ) + USE SIGNAL ;
 END NETS
 END DESIGN
