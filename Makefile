@@ -9,6 +9,7 @@ SIGNOFF_THREADS ?= 8
 
 include flow/flow.mk
 include flow/layout_checks.mk
+include flow/handoff.mk
 
 .PHONY: all schedule cases bench bench-multipliers mutants early picture routed-picture scan-shift scan-shift-cases signoff ci clean
 
