@@ -4,15 +4,7 @@ set sdc $::env(CHECK_SDC)
 set corner $::env(CHECK_CORNER)
 set problems {}
 
-# with_output_to_variable swallows any error of its body, which would let a file that
-# was never read pass. The report is caught here by hand, and an error is kept with it.
-proc captured {script} {
-  sta::redirect_string_begin
-  set failed [catch {uplevel 1 $script} error]
-  set output [sta::redirect_string_end]
-  if {$failed} { append output "\nError: $error" }
-  return $output
-}
+source [file join [file dirname [info script]] sta_capture.tcl]
 
 # Stand-alone text
 # A file that sources another is not read at all, since reading it would run that file.
