@@ -40,7 +40,7 @@ STAGE = $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn place cts clock-route grt route final spef gds views flow-ci flow-check flow-check-cases route-def-cases flow-clean
+.PHONY: synth floorplan pdn place cts clock-route grt route eco final spef gds views flow-ci flow-check flow-check-cases route-def-cases flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -50,6 +50,7 @@ cts: $(FLOW_BUILD)/5_cts.odb
 clock-route: $(FLOW_BUILD)/5_clock_route.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_4_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 spef: $(FLOW_BUILD)/6_final.spef
 gds: $(FLOW_BUILD)/6_final.gds
@@ -116,7 +117,29 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_SCRIPTS) $(SRAM_FLO
 	  $(FLOW_BUILD)/5_2_spliced.def
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_3_import.log flow/route_import.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb flow/final.tcl $(FILL_RULES)
+# ECO on the routed database
+# Repair reads the routed parasitics at the kit's max and min extraction rules; the
+# changed nets are routed again by the routing stage's scripts (ROUTE_STEP 5_4).
+RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+$(FLOW_BUILD)/5_route_%.spef: $(FLOW_BUILD)/5_route.odb flow/extract.tcl
+	EXTRACT_DB=$< EXTRACT_RULES=$(RCX_RULES).$*.calibre EXTRACT_SPEF=$@.tmp \
+	  $(STAGE) -log $(FLOW_BUILD)/logs/5_4_extract_$*.log flow/extract.tcl
+	mv $@.tmp $@
+
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route_max.spef $(FLOW_BUILD)/5_route_min.spef \
+  flow/eco.tcl flow/clock_trunk.tcl $(ROUTE_SCRIPTS) $(SRAM_FLOW_LEF) $(CONSTRAINTS)
+	$(STAGE) -log $(FLOW_BUILD)/logs/5_4_eco.log flow/eco.tcl
+	python3 flow/route_def.py guides $(FLOW_BUILD)/5_2_route.guide $(FLOW_BUILD)/5_4_eco.guide \
+	  $(FLOW_BUILD)/5_4_eco.def $(FLOW_BUILD)/5_4_route.guide
+	python3 flow/route_def.py hold $(FLOW_BUILD)/5_4_eco.def $(FLOW_BUILD)/5_4_held.def \
+	  $(FLOW_BUILD)/5_4_trunk_entries.txt $(FLOW_BUILD)/5_4_trunk_nets.txt
+	ROUTE_STEP=5_4 FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) -no_init -no_splash -exit \
+	  -log $(FLOW_BUILD)/logs/5_4_route.log flow/route.tcl
+	python3 flow/route_def.py splice $(FLOW_BUILD)/5_4_routed.def $(FLOW_BUILD)/5_4_trunk_entries.txt \
+	  $(FLOW_BUILD)/5_4_spliced.def
+	ROUTE_STEP=5_4 ROUTE_DB=5_4_eco $(STAGE) -log $(FLOW_BUILD)/logs/5_4_import.log flow/route_import.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl $(FILL_RULES)
 	$(STAGE) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb flow/extract.tcl

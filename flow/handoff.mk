@@ -102,7 +102,6 @@ CORNER_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF)/mersey_n
 handoff-views: $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_NETLISTS)
 
 # Parasitics, one session per extraction corner
-RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 $(HANDOFF_SPEFS): $(HANDOFF)/mersey_nsd_%.spef: $(HANDOFF_DB) flow/extract.tcl
 	mkdir -p $(HANDOFF)/logs

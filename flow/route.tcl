@@ -114,7 +114,19 @@ set antenna_nets_limit [expr {$step eq "5_4" ? 2000 : 100}]
 set antenna_nets [check_antennas]
 puts "antenna nets after detailed routing: $antenna_nets"
 if {$antenna_nets > 0 && $antenna_nets <= $antenna_nets_limit && $violations == 0} {
+  # The repair puts its diodes beside the gates without regard to padding, and 101 of
+  # them landed in a busy cell's padding (run R21). Legal placement then moves the
+  # diodes alone, with every other cell locked.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   repair_antennas
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   detailed_route {*}$route_args
   set violations [route_violations $build/reports/${step}_route_drc.rpt]
   puts "routing violations listed after antenna repair: $violations"
