@@ -116,7 +116,9 @@ puts "antenna nets after detailed routing: $antenna_nets"
 if {$antenna_nets > 0 && $antenna_nets <= $antenna_nets_limit && $violations == 0} {
   # The repair puts its diodes beside the gates without regard to padding, and 101 of
   # them landed in a busy cell's padding (run R21). Legal placement then moves the
-  # diodes alone, with every other cell locked.
+  # diodes alone, with every other cell locked. A locked cell's padding does not keep
+  # the legalizer away (113 diodes stayed beside one in run R22), so the diodes get a
+  # site of padding themselves.
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -125,6 +127,7 @@ if {$antenna_nets > 0 && $antenna_nets <= $antenna_nets_limit && $violations == 
     }
   }
   repair_antennas
+  set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   detailed_route {*}$route_args
