@@ -72,6 +72,13 @@ if {[ord::get_db_block] eq "NULL" && [info exists ::env(UTILIZATION_DB)]} {
     set database [odb::dbDatabase_create]
     odb::read_db $database $path
     set figures [measure_utilization [[$database getChip] getBlock]]
+    # The routed database is read from a DEF, which carries no core area, and its core
+    # polygon read 4.74 mm2 (run R19). The core does not change after the floorplan.
+    if {$stage eq "final" && [dict exists $stages floorplan]} {
+      set core [dict get $stages floorplan core]
+      dict set figures core $core
+      dict set figures utilization [expr {100 * ([dict get $figures cells] + [dict get $figures macros]) / $core}]
+    }
     dict set stages $stage $figures
     lappend rows [list $stage $name {*}[lmap key {cells macros core} { format %.0f [dict get $figures $key] }] \
       [format %.1f%% [dict get $figures utilization]] [format %.0f [dict get $figures taps]] \
