@@ -116,9 +116,9 @@ puts "antenna nets after detailed routing: $antenna_nets"
 if {$antenna_nets > 0 && $antenna_nets <= $antenna_nets_limit && $violations == 0} {
   # The repair puts its diodes beside the gates without regard to padding, and 101 of
   # them landed in a busy cell's padding (run R21). Legal placement then moves the
-  # diodes alone, with every other cell locked. A locked cell's padding does not keep
-  # the legalizer away (113 diodes stayed beside one in run R22), so the diodes get a
-  # site of padding themselves.
+  # diodes alone, with every other cell locked. The repair fixes its diodes, so they
+  # are released first (run R22), and they get a site of padding themselves, since a
+  # locked cell's padding does not keep the legalizer away.
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -127,6 +127,11 @@ if {$antenna_nets > 0 && $antenna_nets <= $antenna_nets_limit && $violations == 
     }
   }
   repair_antennas
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIXED" && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
