@@ -114,11 +114,11 @@ set antenna_nets_limit [expr {$step eq "5_4" ? 2000 : 100}]
 set antenna_nets [check_antennas]
 puts "antenna nets after detailed routing: $antenna_nets"
 if {$antenna_nets > 0 && $antenna_nets <= $antenna_nets_limit && $violations == 0} {
-  # The repair puts its diodes beside the gates without regard to padding, and 101 of
-  # them landed in a busy cell's padding (run R21). Legal placement then moves the
-  # diodes alone, with every other cell locked. The repair fixes its diodes, so they
-  # are released first (run R22), and they get a site of padding themselves, since a
-  # locked cell's padding does not keep the legalizer away.
+  # The repair legalizes its diodes itself and fixes them, and 101 of them landed in a
+  # busy cell's padding (run R21). So every other cell is locked and the diodes carry a
+  # site of padding of their own during the repair, since a locked cell's padding does
+  # not keep the legalizer away (113 diodes beside one in run R22). Any diode left
+  # beside a cell is then released and placed again.
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -126,13 +126,16 @@ if {$antenna_nets > 0 && $antenna_nets <= $antenna_nets_limit && $violations == 
       lappend locked $inst
     }
   }
+  set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
   repair_antennas
+  set released 0
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIXED" && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+    if {[$inst getPlacementStatus] in {FIXED FIRM} && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
       $inst setPlacementStatus PLACED
+      incr released
     }
   }
-  set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
+  puts "diodes released for legal placement: $released"
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   detailed_route {*}$route_args
