@@ -1,22 +1,24 @@
 # Mersey-NSD ECO on the routed database: slew, capacitance and timing
 #
-# Repair reads the parasitics extracted from 5_route.odb at the max and min rules, so
+# Repair reads the parasitics extracted from the routed input at the max and min rules, so
 # it sees the slews and delays that sign-off sees. Cells that the repair leaves alone
 # stay where they are, every net whose pins changed or moved loses its wire, and the
-# routing stage's scripts route those nets again with the trunks held (ROUTE_STEP 5_4)
-# and repair the antennas there.
+# routing stage's scripts route those nets again with the trunks held.
 
 source flow/setup.tcl
 source flow/padding.tcl
-read_db $build/5_route.odb
+# ECO_INPUT names the round's input database and ECO_STEP its files (5_4, then 5_5).
+set input $::env(ECO_INPUT)
+set step $::env(ECO_STEP)
+read_db $build/$input.odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_flow_dont_use
 source $platform/setRC.tcl
 set_busy_cell_padding
 set_propagated_clock [all_clocks]
-read_spef -corner slow $build/5_route_max.spef
-read_spef -corner fast $build/5_route_min.spef
+read_spef -corner slow $build/${input}_max.spef
+read_spef -corner fast $build/${input}_min.spef
 
 proc design_summary {label} {
   foreach corner {slow fast} {
@@ -120,9 +122,9 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.20
 set_global_routing_layer_adjustment met4 0.20
 global_route -congestion_iterations 40 -allow_congestion -verbose \
-  -congestion_report_file $build/reports/5_4_grt_congestion.rpt
+  -congestion_report_file $build/reports/${step}_grt_congestion.rpt
 
 global_connect
-write_guides $build/5_4_eco.guide
-write_def $build/5_4_eco.def
-write_db $build/5_4_eco_place.odb
+write_guides $build/${step}_eco.guide
+write_def $build/${step}_eco.def
+write_db $build/${step}_eco_place.odb

@@ -50,7 +50,7 @@ cts: $(FLOW_BUILD)/5_cts.odb
 clock-route: $(FLOW_BUILD)/5_clock_route.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_4_eco.odb
+eco: $(FLOW_BUILD)/5_5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 spef: $(FLOW_BUILD)/6_final.spef
 gds: $(FLOW_BUILD)/6_final.gds
@@ -117,29 +117,37 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_SCRIPTS) $(SRAM_FLO
 	  $(FLOW_BUILD)/5_2_spliced.def
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_3_import.log flow/route_import.tcl
 
-# ECO on the routed database
-# Repair reads the routed parasitics at the kit's max and min extraction rules; the
-# changed nets are routed again by the routing stage's scripts (ROUTE_STEP 5_4).
+# ECO rounds on the routed database
+# Each round reads the routed parasitics of its input at the kit's max and min
+# extraction rules, and the changed nets are routed again by the routing stage's scripts.
+# The first round (5_4) also repairs every antenna net after its routing. Its new
+# buffers were sized on estimated wires, and in run R22 some drove several times the
+# load that routing gave them, so a second round (5_5) repairs on the routed wires again.
+# $(call eco_round,input database,step,guides of the input)
 RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-$(FLOW_BUILD)/5_route_%.spef: $(FLOW_BUILD)/5_route.odb flow/extract.tcl
-	EXTRACT_DB=$< EXTRACT_RULES=$(RCX_RULES).$*.calibre EXTRACT_SPEF=$@.tmp \
-	  $(STAGE) -log $(FLOW_BUILD)/logs/5_4_extract_$*.log flow/extract.tcl
-	mv $@.tmp $@
+define eco_round
+$$(FLOW_BUILD)/$(1)_%.spef: $$(FLOW_BUILD)/$(1).odb flow/extract.tcl
+	EXTRACT_DB=$$< EXTRACT_RULES=$$(RCX_RULES).$$*.calibre EXTRACT_SPEF=$$@.tmp \
+	  $$(STAGE) -log $$(FLOW_BUILD)/logs/$(2)_extract_$$*.log flow/extract.tcl
+	mv $$@.tmp $$@
 
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route_max.spef $(FLOW_BUILD)/5_route_min.spef \
-  flow/eco.tcl flow/clock_trunk.tcl $(ROUTE_SCRIPTS) $(SRAM_FLOW_LEF) $(CONSTRAINTS)
-	$(STAGE) -log $(FLOW_BUILD)/logs/5_4_eco.log flow/eco.tcl
-	python3 flow/route_def.py guides $(FLOW_BUILD)/5_2_route.guide $(FLOW_BUILD)/5_4_eco.guide \
-	  $(FLOW_BUILD)/5_4_eco.def $(FLOW_BUILD)/5_4_route.guide
-	python3 flow/route_def.py hold $(FLOW_BUILD)/5_4_eco.def $(FLOW_BUILD)/5_4_held.def \
-	  $(FLOW_BUILD)/5_4_trunk_entries.txt $(FLOW_BUILD)/5_4_trunk_nets.txt
-	ROUTE_STEP=5_4 FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -threads $(ROUTE_THREADS) -no_init -no_splash -exit \
-	  -log $(FLOW_BUILD)/logs/5_4_route.log flow/route.tcl
-	python3 flow/route_def.py splice $(FLOW_BUILD)/5_4_routed.def $(FLOW_BUILD)/5_4_trunk_entries.txt \
-	  $(FLOW_BUILD)/5_4_spliced.def
-	ROUTE_STEP=5_4 ROUTE_DB=5_4_eco $(STAGE) -log $(FLOW_BUILD)/logs/5_4_import.log flow/route_import.tcl
+$$(FLOW_BUILD)/$(2)_eco.odb: $$(FLOW_BUILD)/$(1).odb $$(FLOW_BUILD)/$(1)_max.spef $$(FLOW_BUILD)/$(1)_min.spef \
+  flow/eco.tcl flow/clock_trunk.tcl $$(ROUTE_SCRIPTS) $$(SRAM_FLOW_LEF) $$(CONSTRAINTS)
+	ECO_INPUT=$(1) ECO_STEP=$(2) $$(STAGE) -log $$(FLOW_BUILD)/logs/$(2)_eco.log flow/eco.tcl
+	python3 flow/route_def.py guides $$(FLOW_BUILD)/$(3) $$(FLOW_BUILD)/$(2)_eco.guide \
+	  $$(FLOW_BUILD)/$(2)_eco.def $$(FLOW_BUILD)/$(2)_route.guide
+	python3 flow/route_def.py hold $$(FLOW_BUILD)/$(2)_eco.def $$(FLOW_BUILD)/$(2)_held.def \
+	  $$(FLOW_BUILD)/$(2)_trunk_entries.txt $$(FLOW_BUILD)/$(2)_trunk_nets.txt
+	ROUTE_STEP=$(2) FLOW_THREADS=$$(ROUTE_THREADS) $$(OPENROAD) -threads $$(ROUTE_THREADS) -no_init -no_splash -exit \
+	  -log $$(FLOW_BUILD)/logs/$(2)_route.log flow/route.tcl
+	python3 flow/route_def.py splice $$(FLOW_BUILD)/$(2)_routed.def $$(FLOW_BUILD)/$(2)_trunk_entries.txt \
+	  $$(FLOW_BUILD)/$(2)_spliced.def
+	ROUTE_STEP=$(2) ROUTE_DB=$(2)_eco $$(STAGE) -log $$(FLOW_BUILD)/logs/$(2)_import.log flow/route_import.tcl
+endef
+$(eval $(call eco_round,5_route,5_4,5_2_route.guide))
+$(eval $(call eco_round,5_4_eco,5_5,5_4_route.guide))
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl $(FILL_RULES)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_eco.odb flow/final.tcl $(FILL_RULES)
 	$(STAGE) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb flow/extract.tcl

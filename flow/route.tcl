@@ -109,7 +109,8 @@ puts "routing violations listed after detailed routing: $violations"
 # into a finished route started the next pass at 31,449 violations. So one round of
 # repair runs only for a few nets, and only on a clean route; otherwise the routing
 # stage's antenna report lists what is open.
-# The ECO pass (5_4) starts from a finished route, so it repairs every antenna net.
+# The first ECO round (5_4) starts from a finished route, so it repairs every antenna
+# net.
 set antenna_nets_limit [expr {$step eq "5_4" ? 2000 : 100}]
 set antenna_nets [check_antennas]
 puts "antenna nets after detailed routing: $antenna_nets"
