@@ -256,11 +256,11 @@ that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
        arrival at the macro's clock pin; if the taps were balanced on a derated arrival,
        the macros would arrive 0.31 ns early in sign-off's timing at ss.
      - medium
-     - Open: the tree is balanced on the arrivals that ``make clock-skew`` reads; the
-       macro pins' arrivals are to be compared with sign-off's clocks check on the
-       routed database, and the balance moved to the plain 5% clock derate if they
-       differ.
-     - Sign-off's clocks and slack checks on the next routed database.
+     - Closed: the tree is balanced on the arrivals that ``make clock-skew`` reads. On
+       the routed database of run R23, sign-off's clocks check passes, and its slack
+       check, which times the macro paths with the derate, passes setup (+0.074 ns) and
+       hold (+0.058 ns) in both modes at all three corners.
+     - Sign-off's clocks and slack checks, run R23.
    * - C3
      - Seven SRAM clock pins face areas that the first floorplan draft left without
        rows (the channels and the margins), where no tap could stand.
@@ -282,14 +282,15 @@ that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
        as a leaf net, although it lies between the root and a buffer before the leaves,
        so it may route off met3 and met4.
      - medium
-     - Open: a trunk net is now any clock net that drives a clock buffer, inverter or
-       delay cell, and the manufacturability report checks them (its bad input has a
-       met2 wire on one). The R14 tree has 136 such nets beyond the 765 of
-       ``clock_trunk_nets.txt``, the R19 tree 157. Held by the trunk stage, their
-       registers and gates became fixed cells and repair failed on them (run R19), so
-       they are routed with the signals; the tree is to be built so that no net drives
-       gates and buffers together.
-     - The manufacturability report on the routed database.
+     - Closed: a trunk net is any clock net that drives a clock buffer, inverter or
+       delay cell, and the tree is built so that none of them drives registers, gates
+       or macros too. The tree builder's dummy loads are off, and a light copy's delay
+       cell hangs from the net ahead of its leaf buffer (``flow/cts.tcl`` stops on a
+       mixed net, and did so on the R19 tree with its 157). The trunk stage holds all
+       759 trunks of run R22, which fixes only buffers and delay cells, and the
+       manufacturability report finds no trunk shape off met3 and met4 outside the via
+       stacks on its routed database.
+     - The manufacturability report on the routed database (run R22).
    * - C6
      - Shift-mode hold between flops whose clock paths split near the root carries
        about 0.26 ns of OCV at ff, more than a scan flop's clock-to-Q.

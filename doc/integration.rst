@@ -3,33 +3,91 @@ Mersey-NSD integration notes
 
 These notes are for the chip team that places ``mersey_nsd`` beside the analog front
 end. The ports and registers are specified in ``doc/interface.rst``, and the plan
-(``doc/plan.rst``) gives the floorplan and clocking.
+(``doc/plan.rst``) gives the floorplan and clocking. Every figure below comes from the
+routed database of run R23 (commit b7a4586) and its hand-off views.
 
 Outline and pins
 ----------------
 
 The block is an L, 3020 um square with its northeast notch (from x = 1812 um, y =
-1661 um) left to the analog front end. The hand-off LEF is to state the L with an
-OVERLAP outline; it is not written yet, since the block is not routed. No pin, wire or
-strap of the block enters the notch. Signal pins are on met3 on the west edge (FFT
-opposite the symbol buffer, clk and rst_n, then channel, from south to north) and on
-met2 on the south edge (LLR and impulse flag under the middle of the logic, then APB,
-then scan). The pin order will come with the hand-off views.
+1661 um) left to the analog front end. The hand-off LEF states the L as an OVERLAP
+polygon, and its obstructions cover nothing outside it. No pin, wire, strap or fill
+shape of the block enters the notch.
 
-Every port expects a driver no stronger than sky130_fd_sc_hd__buf_4 and a load of 10 fF,
-and the port budgets of the interface (FFT input 5.0 ns, channel 6.3 ns, LLR 5.6 ns,
-impulse flag 6.9 ns, APB 12.5 ns) count from the mean clock arrival at the block's
-registers. So the chip must clock the block's neighbours that much after the clk pin:
-the planned tree's insertion delay was 6.65 to 6.99 ns at ss_100C_1v60, 3.79 to 4.05 ns
-at tt_025C_1v80 and 2.59 to 2.78 ns at ff_n40C_1v95 before routing (run R15). The
-hand-off Liberty will carry the routed figures.
+The 321 signal pins are on two edges. The 183 on the west edge are met3, from south to
+north the FFT inputs opposite the symbol buffer, clk and rst_n, then the channel
+inputs. The 138 on the south edge are met2, with the LLR outputs and impulse_flag under
+the max-log detector, the APB east of them, then scan. ``make handoff-pins`` writes the
+pin order from the database (``build/handoff/mersey_nsd_pins.tsv``):
 
-Routing
--------
+=======  =====================================================================
+Column   Content
+=======  =====================================================================
+pin      port name, bus bits as ``name[bit]``
+side     west or south
+layer    met3 on the west edge, met2 on the south edge
+x_um     x of the pin's centre in um, from the die's southwest corner
+y_um     y of the pin's centre in um
+bus      bus name, or ``-`` for a scalar
+bit      bit index, or ``-``
+order    position along its side, counted from the southwest corner
+=======  =====================================================================
+
+Port budgets
+------------
+
+Every port expects a driver no stronger than sky130_fd_sc_hd__buf_4 and a load of
+10 fF. The budgets are those of the interface:
+
+========================================  =======  ========================================
+Ports                                     Budget   Meaning
+========================================  =======  ========================================
+fft_*                                     5.0 ns   input delay after the clk edge
+chan_valid, chan_index, chan_data         6.3 ns   input delay after the clk edge
+chan_ready                                6.3 ns   output delay before the next clk edge
+llr_valid, llr_index, llr_last, llr_data  5.6 ns   output delay before the next clk edge
+llr_ready                                 5.6 ns   input delay after the clk edge
+impulse_flag                              6.9 ns   output delay before the next clk edge
+APB                                       12.5 ns  input and output delay in one pclk cycle
+scan_in, scan_out (shift mode)            20%      of the clock period
+========================================  =======  ========================================
+
+The budgets count from the mean clock arrival at the block's registers, not from the
+clk pin. In the hand-off SDC each port delay names one register's clock pin as its
+``-reference_pin``: the register whose arrival is nearest the mean at the time the SDC
+was written. The chip must therefore clock the block's neighbours about one insertion
+delay after the clk pin (table below). The Liberty models carry that insertion delay in
+their arcs, so a chip timed with them sees the budgets as they are meant.
+
+Clock latency and skew
+----------------------
+
+The insertion delay from the clk pin to the registers and macros, and the skew between
+them, at each corner of the routed database:
+
+================  =====================  =====================  ===============
+Corner            clk insertion (ns)     pclk insertion (ns)    core skew (ns)
+================  =====================  =====================  ===============
+ss_100C_1v60      6.437 to 7.068               1.380 to 1.448              0.714 (fails)
+tt_025C_1v80      3.612 to 3.989               0.787 to 0.832              0.428
+ff_n40C_1v95      2.384 to 2.622               0.533 to 0.561              0.296
+================  =====================  =====================  ===============
+
+The insertion delays are the rising minimum and maximum clock tree paths of the
+Liberty models, with the SPEF of the matching extraction corner. The skew is ``make
+clock-skew`` over every register and macro clock pin, with the wires that the flow
+extracts with the platform's single nominal model (``6_final.spef``); the limit is
+0.6 ns. Sign-off's own skew check, at the port registers, passes.
+
+Routing and the reserved tracks
+-------------------------------
 
 The block routes signals on met1 to met4 and leaves met5 to the chip. Every fourth met4
 track from the die's west edge (x = 0.46 + 3.68 n um) is kept empty outside the SRAMs,
-for the chip's ADC bus and its feedthroughs.
+for the chip's ADC bus and its feedthroughs. In the LEF abstract, the met4 obstruction
+leaves each such track open for 0.45 um on either side of its centre outside the
+macros, and covers the macros whole. The manufacturability report checks the tracks on
+the routed database with zero exceptions.
 
 Power
 -----
@@ -42,23 +100,25 @@ family, so their met4 ring bars run horizontally, parallel to the chip's met5 st
 and a regular met5 pitch can miss a bar. Each bar is a VDD or VSS pin of the block, and
 the chip must place a met5 strap of the same net over every bar in the table below (a
 strap of at least the bar's height, via4 along its length). Macros side by side share
-bar heights, so one strap serves a row. The block's own sign-off feeds the macros at
-these bars, so a bar left without a strap leaves that macro unpowered in the chip.
-The static IR drop limit of 3% per rail is the block's share, and the chip's drop adds
-to it. The chip delivers the SRAMs' own current over their ring bars: 8 mW per macro,
-72 mW for the nine (40 mA per rail at 1.8 V), which the block's grid does not carry.
-The block's grid carries the standard cells' current alone, 102.4 mW on the bench's
-workload in run R07.
+bar heights, so one strap serves a row. A bar left without a strap leaves that macro
+unpowered in the chip.
+
+.. include:: ring_bars.rst
+
+The static IR drop limit is 3% per rail, assuming 8 mW per SRAM macro, and the block's
+drop and the chip's add up. The block takes 1% of it, and the chip has 2% from its
+bumps to the block's straps and ring bars. The chip delivers the SRAMs' own current over
+their ring bars: 8 mW per macro, 72 mW for the nine (40 mA per rail at 1.8 V), which
+the block's grid does not carry. The block's grid carries the standard cells' current
+alone.
 
 The block's own drop analysis (``make ir-drop``) feeds its grid where the chip's met5
 crosses the met4 straps. It takes the chip's met5 to be laid as the sky130hd platform
 lays its own: horizontal straps 1.6 um wide, 27.2 um apart per net, VDD 13.6 um above
 the block's bottom edge and VSS half a pitch above it, with a via4 at every crossing of
-a strap of the same net. On the routed database of run R07 the worst drop was 1.55 mV
-(0.086%) on VDD and 0.81 mV (0.045%) on VSS. With met5 ten times sparser (272 um) it
-was 1.76 mV and 1.29 mV, so the figure hardly depends on the chip's pitch.
-
-.. include:: ring_bars.rst
+a strap of the same net. On run R23 the worst drop was 0.49 mV (0.027%) on VDD and 0.58 mV
+(0.032%) on VSS, with 90.0 mW in the block's grid. With met5 ten times sparser (272 um, run R07) the
+drop was 1.76 mV and 1.29 mV, so the figure hardly depends on the chip's pitch.
 
 Clocks and resets
 -----------------
@@ -75,4 +135,52 @@ Test
 
 test_mode and scan_en are 0 in functional operation. In scan shift both are 1 and both
 clocks run at 20 MHz. Chains 0 to 6 run on clk and chain 7 on pclk, from scan_in[n] to
-scan_out[n].
+scan_out[n]. The shift mode has its own SDC among the hand-off views.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the routed database into ``build/handoff/`` and
+reads each one back (``make handoff-check``; ``make handoff-cases`` shows each check
+rejecting a bad copy).
+
+=======================  ==============================  ===========================================
+View                     File                            How to read it
+=======================  ==============================  ===========================================
+GDS                      mersey_nsd.gds                  the final stream, fill on the kit's fill
+                                                         layers (met1 to met4), nothing in the notch
+LEF abstract             mersey_nsd.lef                  after the technology LEF; OVERLAP is the
+                                                         last statement of the OBS, so a reader
+                                                         without that layer keeps every other shape
+Liberty                  mersey_nsd_<corner>.lib         one file per corner, func mode; VDD and VSS
+                                                         as pg_pins
+Netlist                  mersey_nsd.v, mersey_nsd_pg.v   Verilog without and with supply pins
+SPEF                     mersey_nsd_{min,nom,max}.spef   one per extraction corner, for ff, tt and ss
+SDC                      mersey_nsd_{func,shift}.sdc     stand-alone, every number written out;
+                                                         clocks must be propagated
+Pin order                mersey_nsd_pins.tsv             the table above
+Manufacturability        manufacturability.rpt           the three product rules on the routed
+                                                         database
+=======================  ==============================  ===========================================
+
+The Liberty arcs carry no on-chip variation derate and no clock uncertainty, and they
+were written from the func SDC without its driving cells, so a port's arc does not
+include the driver that the chip puts there. The SRAM has a typical view only, so at
+ss and ff any figure that rests on it is an estimate. No port's worst path starts or
+ends at an SRAM; the SRAM view enters the models only through the load of its clock
+pins on the tree.
+
+What stays open
+---------------
+
+The block is not signed off, and ``signoff/pending`` lists what is open with its
+reason. For the chip, these rows matter:
+
+* Sign-off's grid, macro-supply, IR-drop and LVS-open checks judge the block alone,
+  where each SRAM ring is a separate piece until the chip's met5 lands on its bars. The
+  chip's own checks must show every ring joined.
+* 84 nets break an antenna rule, 27 of them at SRAM inputs, and 421 pins are over the
+  slew limit at ss (a few SRAM inputs up to 5.6 ns). Both are inside the block; the GDS
+  and the views will change where they are repaired.
+* The skew over all registers at ss is 0.714 ns by the block's own check, above its
+  0.6 ns target; the insertion delays above include it.

@@ -68,8 +68,8 @@ Scales
 
 The receiver model is y = 4 H x + n with x in {+-1 +- j}. Samples y are 16 bits, and
 channel entries 12 bits, so 4 H x spans the 16-bit range at full scale. Covariance
-entries are kept in "R units" of |y|^2 / 256, so a carrier whose residual has a mean
-power of 256 |y| LSB^2 has R11 = 1. R11 and R22 are unsigned 16 bits, R12 is complex
+entries are kept in "R units" of \|y\|^2 / 256, so a carrier whose residual has a mean
+power of 256 \|y\| LSB^2 has R11 = 1. R11 and R22 are unsigned 16 bits, R12 is complex
 with signed 16-bit parts. The whitened signal and channel have unit noise power per
 complex sample and 7 fractional bits. The QR outputs have 6 fractional bits.
 
@@ -179,16 +179,16 @@ active carriers that hit is at least IMP_COUNT.
 Multiplications
 ~~~~~~~~~~~~~~~
 
-======================  ==========  ============================================
-Where                   Per carrier Multipliers
-======================  ==========  ============================================
-Whitening               28          shared pool
-QR                      40          shared pool
-Reciprocal roots        10          own, three nsd_rsqrt units
-Max-log                 16          own
-Covariance tracker      8           own
-Impulse detector        6           own (per FFT carrier, up to one per cycle)
-======================  ==========  ============================================
+==================  ===========  ==========================================
+Where               Per carrier  Multipliers
+==================  ===========  ==========================================
+Whitening           28           shared pool
+QR                  40           shared pool
+Reciprocal roots    10           own, three nsd_rsqrt units
+Max-log             16           own
+Covariance tracker  8            own
+Impulse detector    6            own (per FFT carrier, up to one per cycle)
+==================  ===========  ==========================================
 
 The pool takes 68 operations per carrier. Twelve multipliers give 72 slots in the
 6-cycle initiation interval, so 12 is the smallest pool that keeps the rate, and 13 and
@@ -198,15 +198,15 @@ table in ``rtl/nsd_schedule_pkg.sv``, written by ``model/gen_schedule.py``.
 Memories
 --------
 
-=================  ===============  ================================  ==================  ==================================
-Instances          Group            Word                              Written by          Read by
-=================  ===============  ================================  ==================  ==================================
-u_sym0, u_sym1     symbol buffer    {Q, I} of port L-N, of L-PE       ingest (port 0)     detection, tracker (port 1)
-u_chan0..u_chan2   channel          chan_data 31:0, 63:32, 95:64      channel port (0)    detection, tracker (port 1)
-u_bgcov0, u_bgcov1 background set   {R22, R11}, {Im R12, Re R12}      tracker, sweep (0)  detection, tracker (0); ingest
-                                                                                          variances (u_bgcov0 port 1)
-u_imcov0, u_imcov1 impulse set      as the background set             tracker, sweep (0)  detection, tracker (0)
-=================  ===============  ================================  ==================  ==================================
+==================  ===============  ================================  ==================  ==================================
+Instances           Group            Word                              Written by          Read by
+==================  ===============  ================================  ==================  ==================================
+u_sym0, u_sym1      symbol buffer    {Q, I} of port L-N, of L-PE       ingest (port 0)     detection, tracker (port 1)
+u_chan0..u_chan2    channel          chan_data 31:0, 63:32, 95:64      channel port (0)    detection, tracker (port 1)
+u_bgcov0, u_bgcov1  background set   {R22, R11}, {Im R12, Re R12}      tracker, sweep (0)  detection, tracker (0); ingest
+                                                                                           variances (u_bgcov0 port 1)
+u_imcov0, u_imcov1  impulse set      as the background set             tracker, sweep (0)  detection, tracker (0)
+==================  ===============  ================================  ==================  ==================================
 
 The carrier index is the address in every macro. A macro samples its inputs on the
 rising edge and delivers read data after the falling edge, about 0.5 ns later at the
@@ -396,10 +396,12 @@ The trunk runs from the root to the taps. Each branch point is a clkbuf_16 at th
 of the taps below it and drives up to four branches, split at the median across the
 longer side. A branch longer than 600 um gets clkbuf_16 repeaters, on whichever of its
 two L shapes keeps them in rows rather than on macros, so the trunk runs in the
-channels and over the logic. The trunk nets are every clock net whose loads are all
-clock buffers or delay cells, from the port down to the last buffer ahead of the
-registers, gates and macros. The stage lists them in ``clock_trunk_nets.txt`` for the
-routing, which keeps them on met3 and met4.
+channels and over the logic. The trunk nets are every clock net that drives a clock
+buffer, inverter or delay cell, from the port down to the last buffer ahead of the
+registers, gates and macros. No clock net drives both kinds of load, so that holding a
+trunk fixes only clock cells: the tree builder's dummy loads are turned off, and the
+stage stops on a net that mixes them. It lists the trunks in ``clock_trunk_nets.txt``
+for the routing, which keeps them on met3 and met4.
 
 The branches differ in length and the trees below the taps in depth, so the taps are
 balanced on the latest late arrival of their registers at ss_100C_1v60, as the skew
@@ -408,7 +410,8 @@ so a midway arrival would have put the macros 0.3 ns early. Three steps do it.
 
 #. Within each gate tap, a light gate copy (one to a few registers) is about 0.25 ns
    faster than a full one, so a copy 0.1 ns or more early gets a delay cell ahead of
-   its CLK.
+   its CLK. The delay cell takes the copy off its leaf net and is driven from the net
+   ahead of the leaf buffer, in place of that buffer, so both nets stay pure.
 #. From the root down, every branch gets a chain of clkdlybuf4s50_1 (0.8 ns) and
    clkbuf_2 (0.2 ns) for the part of the delay that all taps below it lack, rounded
    down. Two rounds take up the real loads.
@@ -424,19 +427,21 @@ On the placement of run R11 the planned tree reads 0.335 ns of skew at ss_100C_1
 0.257 ns at tt_025C_1v80 and 0.190 ns at ff_n40C_1v95 (``make clock-skew``, estimated
 wires, macro clock pins included), 6.65 to 6.99 ns of latency at ss, and at most
 0.131 ns of slew at a register or macro clock pin at tt. It has 1,657 gate copies, 192
-taps, 111 trunk buffers and 311 balancing cells (run R15). Routed figures are not yet
-measured.
+taps, 111 trunk buffers and 311 balancing cells (run R15). Built without mixed nets on
+the R19 placement, the tree reads 0.305 ns at ss on the placement estimate, and on the
+routed database of run R23, with the platform's single extraction model, 0.714 ns at ss
+(6.659 to 7.373 ns), 0.428 ns at tt and 0.296 ns at ff. The slow corner misses the
+0.6 ns target there, so the balance of the routed trunk is still open.
 
-A clock net that drives a clock buffer, inverter or delay cell is a trunk, whatever
-else it drives, since the rule's trunk runs from the root to the last buffer before the
-leaves; a net that drives only registers, macros and gates is a leaf net. (An earlier
-test counted a net as a leaf as soon as one load was no buffer, which left out 136 nets
-of the R14 tree that drive gate copies together with the delay cells ahead of light
-copies: review case C5.) The manufacturability report checks them. The trunk stage
-holds only the planned tree's list: held with the others, those nets' registers and
-gates were fixed cells, and repair at global routing then failed on them (run R19). In
-run R07, where only
-global routing was given their layers, the detailed router left met1 and met2 wires on
+A clock net that drives a clock buffer, inverter or delay cell is a trunk, since the
+rule's trunk runs from the root to the last buffer before the leaves; a net that drives
+only registers, macros and gates is a leaf net. The manufacturability report checks
+every trunk by that rule. In the R19 tree, 157 nets drove clock cells together with
+sinks (the tree builder's dummy loads on 115 of them, the delay cells of light gate
+copies on the rest). Held, their registers and gates were fixed cells and repair at
+global routing failed on them, and left unheld they were routed on met1 and met2 (review
+case C5). The tree is now built without such nets. In run R07, where only global routing
+was given their layers, the detailed router left met1 and met2 wires on
 3,545 of 4,648 trunks. So we route them first, in a stage of their own between the tree
 and global routing (``flow/clock_route.tcl``). Every cell on a trunk first gets a site
 of padding on each side, since two trunk pins side by side under a strap left a spacing
@@ -458,8 +463,21 @@ puts each trunk's regular entry back into the routed DEF and reads the result
 R17), and on the layout of commit e28a866 it left no router violation after six rounds
 (run R19). During routing, met4 obstructions cover the 0.62 um band between the turned
 macros' pin stubs, which the router otherwise used to reach a stub from below (run
-R20), and the import removes them again. A planned tree lists its trunk nets in ``build/flow/clock_trunk_nets.txt``, one a
-line, and otherwise every trunk of the built tree is routed.
+R20), and the import removes them again. A planned tree lists its trunk nets in
+``build/flow/clock_trunk_nets.txt``, one a line, and otherwise every trunk of the built
+tree is routed. The copy of a trunk into special wires also takes the router's
+minimum-area patches from the DEF, since a signal routed beside a missing patch broke
+m3.2 in run R19.
+
+The routed block then gets two ECO rounds (``flow/eco.tcl``). Each reads the parasitics
+that ``flow/extract.tcl`` takes from the routed database at the kit's max and min rules,
+repairs slew, capacitance, setup and hold, legalizes only the new and resized cells and
+removes the wires of the nets that changed. The routing scripts then route those nets
+with the trunks held and repair the antennas after routing, with the diodes padded like
+busy cells. The first round sized its new buffers on nets without parasitics, and the
+second repaired on the wires that the first had routed: setup went from -0.057 ns on
+the routed database (the ECO's own reading, which matched sign-off's on R19) to
++0.074 ns in sign-off (runs R22, R23).
 
 Floorplan
 ---------

@@ -39,6 +39,14 @@ R19    global rt.  aeb25ed          -1.223     -40.52      -0.160     2         
 R19    after rep.  aeb25ed          -0.126     -0.305      +0.060     0         --     --          --
 R19    route (6)   aeb25ed          --         --          --         0         0      --          --
 R19    sign-off    aeb25ed          -0.373     -5.45       +0.031     0         1      0.99        --
+R21    ECO trial   aeb25ed          +0.054     0.000       +0.059     --        2      --          --
+R22    clock tree  aeb25ed          +0.082     0.000       +0.086     --        --     --          --
+R22    after rep.  aeb25ed          -0.034     -0.034      +0.059     0         --     --          --
+R22    route (9)   aeb25ed          --         --          --         0         0      --          --
+R22    ECO 1       aeb25ed          +0.044     0.000       +0.053     --        0      --          --
+R22    sign-off    aeb25ed          -1.041     -18.03      +0.030     0         0      1.00        --
+R23    ECO 2       aeb25ed          +0.057     0.000       +0.050     --        0      --          --
+R23    sign-off    aeb25ed          +0.074     0.000       +0.058     0         0      1.01        --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -77,12 +85,26 @@ signed off in full with ``--record`` (DRC there is the deck's count, hold the wo
 any corner). The CI flow from a clean clone of commit
 e28a866 with an empty home folder passed all eight checks in 55.5 minutes.
 
+R21 is the first form of the ECO stage on the R19 routed database, by hand in a work
+tree; its slack is the ECO's own after repair, on extracted parasitics, and its import
+stopped on diodes in a busy cell's padding. R22 is the flow of commit 17e0acc from the
+R19 placement, with the tree that has no mixed clock net, then the first ECO round and
+a full sign-off run; R23 is the second ECO round on it and its sign-off run. ECO rows
+give the ECO's own slack after repair, on extracted parasitics, and the router's
+violations after its last pass. The CI flow from a clean clone of commit d49ff03 with
+an empty home folder passed all eight checks in 55 minutes.
+
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
 ``r05_clock_tree_and_routing.rst``, ``r07_routing_and_signoff.rst``,
 ``r08_channel_blockage_trial.rst``, ``r10_rtl_constant_registers.rst``,
 ``r11_floorplan_trial.rst``, ``r12_ci_dry_run.rst``, ``r13_clock_trunk_stage.rst``,
 ``r14_global_routing_clean.rst``, ``r15_planned_clock_tree.rst``,
-``r16_first_detailed_round.rst``. Pictures: ``r03_placed.png`` (R03a),
-``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14).
-``signoff.csv`` is generated: ``signoff run --record`` wrote it in run R07.
+``r16_first_detailed_round.rst``, ``r17_route_from_def.rst``,
+``r18_pin_access_trials.rst``, ``r19_routed_clean.rst``, ``r20_llr_floorplan_trial.rst``,
+``r21_eco_trial.rst``, ``r22_tree_without_mixed_nets.rst`` (R22 and R23). Pictures:
+``r03_placed.png`` (R03a), ``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to
+met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
+``r19_placed.png`` and ``r19_routed.png`` (R19), ``r23_routed.png`` and
+``r23_routed_small.png`` (R23). ``signoff.csv`` is generated: ``signoff run --record``
+wrote it in run R23.
