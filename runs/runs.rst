@@ -92,7 +92,8 @@ R19 placement, with the tree that has no mixed clock net, then the first ECO rou
 a full sign-off run; R23 is the second ECO round on it and its sign-off run. ECO rows
 give the ECO's own slack after repair, on extracted parasitics, and the router's
 violations after its last pass. The CI flow from a clean clone of commit d49ff03 with
-an empty home folder passed all eight checks in 55 minutes.
+an empty home folder passed all eight checks in 55 minutes, and so did the one from a
+clean clone of commit 3ecdb41 (68 minutes, beside the R23 checks).
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
