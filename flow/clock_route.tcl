@@ -55,23 +55,99 @@ puts "trunk cells padded: [dict size $trunk_cells]"
 set_routing_layers -signal met3-met4
 foreach net $trunks { grt::add_net_to_route $net }
 file mkdir $build/reports
+set drc_report $build/reports/5_clock_route_drc.rpt
+proc check_trunk_routes {trunks drc_report} {
+  # A held wire cannot be repaired later, so the stage stops on any open or violation.
+  set drc_file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
+  close $drc_file
+  set open_nets {}
+  foreach net $trunks {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open_nets [$net getName]
+    }
+  }
+  puts "clock trunk routing: $violations violations, [llength $open_nets] nets without wires"
+  if {$violations || [llength $open_nets]} { error "clock trunks not routed clean" }
+}
 global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $build/reports/5_clock_route_congestion.rpt
-set drc_report $build/reports/5_clock_route_drc.rpt
 detailed_route -droute_end_iter 20 -verbose 1 -output_drc $drc_report
+check_trunk_routes $trunks $drc_report
 
-# A held wire cannot be repaired later, so the stage stops on any open or violation.
-set drc_file [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
-close $drc_file
-set open_nets {}
-foreach net $trunks {
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend open_nets [$net getName]
+# Trunk antennas
+# A held trunk gets no diode from the later antenna repairs, which see only regular
+# nets. In run R23, 46 trunks broke the met3 side-area ratio at a clock buffer's input
+# (up to 10.4 times the limit of 400 without a diode), where a met3 piece reaches the
+# buffer before met4 joins it to its driver. A diode beside each such input, on its own
+# padding and with every other cell locked, lifts the limit to about 2,900. Only the
+# trunks that got a diode are routed again, incrementally: with every trunk routed
+# again, the new routes broke the rule elsewhere, and 54, 13, 8 and 5 pins were over the
+# ratio in four rounds. The stage stops if a trunk still breaks the rule after five.
+proc antenna_pins {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set pins {}
+  foreach entry [lrange [split [string map [list "\nNet: " \x01] "\n$text"] \x01] 1 end] {
+    set net [lindex [split $entry \n] 0]
+    set pin ""
+    foreach line [split $entry \n] {
+      if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} { set pin $name }
+      if {[string match "*VIOLATED*" $line]} {
+        if {$pin eq ""} { error "$report: a violation of net $net before any pin" }
+        dict set pins $pin $net
+      }
+    }
   }
+  return $pins
 }
-puts "clock trunk routing: $violations violations, [llength $open_nets] nets without wires"
-if {$violations || [llength $open_nets]} { error "clock trunks not routed clean" }
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set trunk_diodes 0
+for {set round 1} {1} {incr round} {
+  set report $build/reports/5_clock_route_antenna_$round.rpt
+  check_antennas -report_file $report
+  set pins [antenna_pins $report]
+  puts "trunk antenna round $round: [dict size $pins] pins over the ratio"
+  if {![dict size $pins]} break
+  if {$round > 5} { error "clock trunks still break the antenna rule after five rounds of diodes" }
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set patched {}
+  dict for {pin name} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { error "antenna report names $pin, which is not a pin of the block" }
+    set net [$iterm getNet]
+    if {[lsearch -exact $trunks $net] < 0} { error "antenna report names $pin on [$net getName], which is not a trunk" }
+    set diode [odb::dbInst_create $block $diode_master "clk_trunk_diode_$trunk_diodes"]
+    incr trunk_diodes
+    lassign [[$iterm getInst] getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    dpl::set_padding_inst $diode 1 1
+    dict set patched $net 1
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set violations [check_placement -verbose]
+  if {$violations ne "" && $violations > 0} { error "$violations placement violations after the trunk diodes" }
+  foreach net [dict keys $patched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "trunk diodes placed: $trunk_diodes; [dict size $patched] trunks routed again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_clock_route_congestion_$round.rpt
+  detailed_route -droute_end_iter 20 -verbose 1 -output_drc $drc_report
+  check_trunk_routes $trunks $drc_report
+}
+puts "trunk diodes: $trunk_diodes"
 
 # Hold the trunks
 # The detailed router rips up and reroutes any regular net, even one whose wire is FIXED

@@ -111,10 +111,17 @@ puts "routing violations listed after detailed routing: $violations"
 # stage's antenna report lists what is open.
 # The first ECO round (5_4) starts from a finished route, so it repairs every antenna
 # net.
+# Rerouted long nets can break the rule again, so an ECO round repairs twice.
 set antenna_nets_limit [expr {$step eq "5_4" ? 2000 : 100}]
-set antenna_nets [check_antennas]
-puts "antenna nets after detailed routing: $antenna_nets"
-if {$antenna_nets > 0 && $antenna_nets <= $antenna_nets_limit && $violations == 0} {
+set antenna_rounds [expr {$step eq "5_2" ? 1 : 2}]
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set antenna_nets [check_antennas]
+  puts "antenna nets after detailed routing (round $round): $antenna_nets"
+  if {$antenna_nets == 0} break
+  if {$antenna_nets > $antenna_nets_limit || $violations != 0} {
+    puts "antenna repair skipped: $antenna_nets nets, $violations routing violations"
+    break
+  }
   # The repair legalizes its diodes itself and fixes them, and 101 of them landed in a
   # busy cell's padding (run R21). So every other cell is locked and the diodes carry a
   # site of padding of their own during the repair, since a locked cell's padding does
@@ -141,8 +148,9 @@ if {$antenna_nets > 0 && $antenna_nets <= $antenna_nets_limit && $violations == 
   foreach inst $locked { $inst setPlacementStatus PLACED }
   detailed_route {*}$route_args
   set violations [route_violations $build/reports/${step}_route_drc.rpt]
-  puts "routing violations listed after antenna repair: $violations"
-} elseif {$antenna_nets > 0} {
-  puts "antenna repair skipped: $antenna_nets nets, $violations routing violations"
+  puts "routing violations listed after antenna repair (round $round): $violations"
+}
+if {$round > $antenna_rounds} {
+  puts "antenna nets after the last repair: [check_antennas]"
 }
 write_def $build/${step}_routed.def
