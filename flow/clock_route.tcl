@@ -143,7 +143,9 @@ for {set round 1} {1} {incr round} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   puts "trunk diodes placed: $trunk_diodes; [dict size $patched] trunks routed again"
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_clock_route_congestion_$round.rpt
+  # -congestion_report_file here wrote its report under a garbled name in the working
+  # directory (run R24), so the incremental call names none.
+  global_route -end_incremental -allow_congestion
   detailed_route -droute_end_iter 20 -verbose 1 -output_drc $drc_report
   check_trunk_routes $trunks $drc_report
 }
