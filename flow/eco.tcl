@@ -164,6 +164,60 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 design_summary "after repair"
 
+# Long routed nets
+# Repair finds a routed net over the slew limit on its extracted wire, but sizes the fix
+# on the placement estimate, which says that the driver already suffices. In run R23's
+# third-round trial, 51 such nets stayed over the limit (up to 1.24 ns at an SRAM
+# input), nearly all of them 550 to 1,300 um long and driven by buf_12 or buf_16 already.
+# Each net still over the limit here, which repair left unchanged and so still has its
+# extracted wire, gets a buf_8 halfway between its driver and the centre of its loads.
+set slew_report $build/reports/${step}_eco_slew.rpt
+report_check_types -max_slew -violators -digits 3 > $slew_report
+set slew_file [open $slew_report]
+set slew_text [read $slew_file]
+close $slew_file
+set slew_nets {}
+foreach line [split $slew_text \n] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} continue
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getName] in $trunk_names} continue
+  dict set slew_nets [$net getName] $net
+}
+set repeaters 0
+dict for {name net} $slew_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} continue
+  lassign [$driver getAvgXY] found dx dy
+  if {!$found} continue
+  set lx 0.0
+  set ly 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set lx [expr {$lx + $x / double([llength $loads])}]
+    set ly [expr {$ly + $y / double([llength $loads])}]
+  }
+  set sta_net [sta::find_net $name]
+  if {$sta_net eq "NULL"} { error "timing graph has no net $name" }
+  set made [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $sta_net \
+    -buffer_name "eco_repeater_${step}_$repeaters" -net_name "eco_repeater_net_${step}_$repeaters"]
+  set buffer [$block findInst [get_full_name $made]]
+  if {$buffer eq "NULL"} { error "insert_buffer made no repeater on $name" }
+  $buffer setLocation [expr {round(($dx + $lx) / 2)}] [expr {round(($dy + $ly) / 2)}]
+  $buffer setPlacementStatus PLACED
+  incr repeaters
+}
+puts "nets over the slew limit on their extracted wires after repair: [dict size $slew_nets], repeaters: $repeaters"
+
 # Nets that repair creates have no extracted parasitics (EST-0027), so repair took them
 # as wires of no length. In run R23 that left buffers of the smallest size at the far
 # end of new wires of up to 650 um, and sign-off found 421 pins over the slew limit.
