@@ -469,6 +469,18 @@ tree is routed. The copy of a trunk into special wires also takes the router's
 minimum-area patches from the DEF, since a signal routed beside a missing patch broke
 m3.2 in run R19.
 
+A held trunk gets no diode from the antenna repairs that come after it, which see only
+regular nets. In run R23, sign-off found 46 trunks over the met3 side-area ratio at a
+clock buffer's input, up to 10.4 times the limit of 400 that holds without a diode:
+there a met3 piece reaches the input before met4 joins it to its driver. So the trunk
+stage checks its own routes for antennas, puts a diode beside each input over the
+ratio, with every other cell locked and a site of padding on the diode, and routes those
+trunks again incrementally, until no trunk input is over (at most five rounds). A diode
+lifts the limit to about 2,900 and each further diode by about 170. Routing every trunk
+again in each round broke the rule elsewhere (54, 13, 8 and 5 pins over in four rounds,
+run R24); routing only the changed trunks went from 54 pins over to 22, 6, 1, 1 and
+none, with 84 diodes in five rounds.
+
 The routed block then gets two ECO rounds (``flow/eco.tcl``). Each reads the parasitics
 that ``flow/extract.tcl`` takes from the routed database at the kit's max and min rules,
 repairs slew, capacitance, setup and hold, legalizes only the new and resized cells and
@@ -478,6 +490,21 @@ busy cells. The first round sized its new buffers on nets without parasitics, an
 second repaired on the wires that the first had routed: setup went from -0.057 ns on
 the routed database (the ECO's own reading, which matched sign-off's on R19) to
 +0.074 ns in sign-off (runs R22, R23).
+
+Three weaknesses of that repair stayed in run R23, and each round now handles them:
+
+* The nets that repair creates have no extracted parasitics (EST-0027), so repair took
+  them as wires of no length, and left clkbuf_1 cells at the far end of new wires of up
+  to 650 um. After the repair on extracted wires, every net gets the placement estimate
+  and slew and capacitance are repaired once more on it.
+* Repair finds a long routed net over the slew limit on its extracted wire but sizes the
+  fix on the placement estimate, which says that the driver suffices. In a third-round
+  trial on R23, 51 such nets stayed over the limit (550 to 1,300 um, driven by buf_12 or
+  buf_16). Each such net now gets a buf_8 halfway between its driver and its loads.
+* Repair after routing adds no diode to a net that has one already (GRT-0243). Most of
+  the nets left over the ratio in R23 ended at an SRAM input, whose gate area is
+  0.06 um2. A buf_8 beside each input over the ratio on such a net takes the long wire
+  off it, and the routing scripts repair the antennas of an ECO round twice.
 
 Floorplan
 ---------

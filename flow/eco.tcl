@@ -229,6 +229,15 @@ design_summary "placement estimate"
 repair_design -slew_margin 20 -cap_margin 20
 design_summary "after repair on the placement estimate"
 
+# Setup and hold once more on the extracted parasitics: in the third-round trial on
+# run R23 the repeaters, placed after the timing repair, left -0.169 ns of setup.
+read_spef -corner slow $build/${input}_max.spef
+read_spef -corner fast $build/${input}_min.spef
+design_summary "extracted again"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+design_summary "after the second timing repair"
+
 # Legal placement of new and resized cells
 # Every other cell is locked, so that its wires stay valid.
 set locked {}
