@@ -280,6 +280,26 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr rerouted
 }
+# Pins that the detailed router found without an access point in an earlier attempt of
+# this round (flow/eco_round.sh): their nets lose their wires too.
+set access_file $build/${step}_access_pins.txt
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  set access_pins [lsearch -all -inline -not [split [read $channel] \n] {}]
+  close $channel
+  foreach pin [lsort -unique $access_pins] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "$access_file names $pin, which is not a connected pin" }
+    set net [$iterm getNet]
+    if {[$net getName] in $trunk_names} { error "$pin without an access point is on the held trunk [$net getName]" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+    puts "net [$net getName] routed again for $pin"
+  }
+}
 puts "nets to route again: $rerouted"
 
 # Trunks held, guides for every regular net

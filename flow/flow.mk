@@ -132,17 +132,8 @@ $$(FLOW_BUILD)/$(1)_%.spef: $$(FLOW_BUILD)/$(1).odb flow/extract.tcl
 	mv $$@.tmp $$@
 
 $$(FLOW_BUILD)/$(2)_eco.odb: $$(FLOW_BUILD)/$(1).odb $$(FLOW_BUILD)/$(1)_max.spef $$(FLOW_BUILD)/$(1)_min.spef \
-  flow/eco.tcl flow/clock_trunk.tcl $$(ROUTE_SCRIPTS) $$(SRAM_FLOW_LEF) $$(CONSTRAINTS)
-	ECO_INPUT=$(1) ECO_STEP=$(2) $$(STAGE) -log $$(FLOW_BUILD)/logs/$(2)_eco.log flow/eco.tcl
-	python3 flow/route_def.py guides $$(FLOW_BUILD)/$(3) $$(FLOW_BUILD)/$(2)_eco.guide \
-	  $$(FLOW_BUILD)/$(2)_eco.def $$(FLOW_BUILD)/$(2)_route.guide
-	python3 flow/route_def.py hold $$(FLOW_BUILD)/$(2)_eco.def $$(FLOW_BUILD)/$(2)_held.def \
-	  $$(FLOW_BUILD)/$(2)_trunk_entries.txt $$(FLOW_BUILD)/$(2)_trunk_nets.txt
-	ROUTE_STEP=$(2) FLOW_THREADS=$$(ROUTE_THREADS) $$(OPENROAD) -threads $$(ROUTE_THREADS) -no_init -no_splash -exit \
-	  -log $$(FLOW_BUILD)/logs/$(2)_route.log flow/route.tcl
-	python3 flow/route_def.py splice $$(FLOW_BUILD)/$(2)_routed.def $$(FLOW_BUILD)/$(2)_trunk_entries.txt \
-	  $$(FLOW_BUILD)/$(2)_spliced.def
-	ROUTE_STEP=$(2) ROUTE_DB=$(2)_eco $$(STAGE) -log $$(FLOW_BUILD)/logs/$(2)_import.log flow/route_import.tcl
+  flow/eco.tcl flow/eco_round.sh flow/clock_trunk.tcl $$(ROUTE_SCRIPTS) $$(SRAM_FLOW_LEF) $$(CONSTRAINTS)
+	OPENROAD=$$(OPENROAD) ROUTE_THREADS=$$(ROUTE_THREADS) bash flow/eco_round.sh $(1) $(2) $(3)
 endef
 $(eval $(call eco_round,5_route,5_4,5_2_route.guide))
 $(eval $(call eco_round,5_4_eco,5_5,5_4_route.guide))
