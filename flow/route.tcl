@@ -138,7 +138,9 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   repair_antennas
   set released 0
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {FIXED FIRM} && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+    # A diode on a held trunk (flow/clock_route.tcl) stays where its special wire ends.
+    if {[$inst getPlacementStatus] in {FIXED FIRM} && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"
+        && ([[$inst findITerm DIODE] getNet] eq "NULL" || ![[[$inst findITerm DIODE] getNet] isSpecial])} {
       $inst setPlacementStatus PLACED
       incr released
     }
