@@ -506,6 +506,19 @@ Three weaknesses of that repair stayed in run R23, and each round now handles th
   0.06 um2. A buf_8 beside each input over the ratio on such a net takes the long wire
   off it, and the routing scripts repair the antennas of an ECO round twice.
 
+Two faults of the ECO's routing showed in run R24 and are handled:
+
+* The detailed router can stop on a pin without an access point (DRT-1231), on a net
+  that the round did not change. In R24's second round it stopped so at
+  u_regbank.mask_word[7].value[1]$_DFF_PN1_/SCE, with no cell within 10 um changed, and
+  in the next attempt at _215696_/B. ``flow/eco_round.sh`` names each such pin in
+  ``build/flow/STEP_access_pins.txt`` and runs the round again, and the round removes
+  the wire of that pin's net too, so that the router connects it afresh. The third
+  attempt routed; the script stops after three.
+* The antenna repair's legalization released every fixed diode, those of the held
+  trunks too, and moved one trunk diode by a site, off the via stack of its trunk. Only
+  the diodes of regular nets are released now.
+
 Floorplan
 ---------
 

@@ -47,6 +47,12 @@ R22    ECO 1       aeb25ed          +0.044     0.000       +0.053     --        
 R22    sign-off    aeb25ed          -1.041     -18.03      +0.030     0         0      1.00        --
 R23    ECO 2       aeb25ed          +0.057     0.000       +0.050     --        0      --          --
 R23    sign-off    aeb25ed          +0.074     0.000       +0.058     0         0      1.01        --
+R24    global rt.  aeb25ed          -1.208     -39.27      -0.148     0         --     --          --
+R24    after rep.  aeb25ed          -0.102     -0.237      +0.059     0         --     --          --
+R24    route (7)   aeb25ed          --         --          --         0         0      --          --
+R24    ECO 1       aeb25ed          +0.089     0.000       +0.059     --        0      --          --
+R24    ECO 2       aeb25ed          +0.088     0.000       +0.057     --        0      --          --
+R24    sign-off    aeb25ed          +0.037     0.000       +0.059     0         0      1.01        --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -95,6 +101,12 @@ violations after its last pass. The CI flow from a clean clone of commit d49ff03
 an empty home folder passed all eight checks in 55 minutes, and so did the one from a
 clean clone of commit 3ecdb41 (68 minutes, beside the R23 checks).
 
+R24 is the R23 clock-tree database taken through the trunk stage with its antenna
+diodes, routing and both ECO rounds with the scripts of commit 4998beb, then ``make
+signoff``; its rows read as R22's and R23's. The CI flow from clean clones of commits
+a7e060b and 4998beb with an empty home folder passed all eight checks (63 and
+57 minutes, beside the R24 run).
+
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
 ``r05_clock_tree_and_routing.rst``, ``r07_routing_and_signoff.rst``,
@@ -103,9 +115,10 @@ Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r14_global_routing_clean.rst``, ``r15_planned_clock_tree.rst``,
 ``r16_first_detailed_round.rst``, ``r17_route_from_def.rst``,
 ``r18_pin_access_trials.rst``, ``r19_routed_clean.rst``, ``r20_llr_floorplan_trial.rst``,
-``r21_eco_trial.rst``, ``r22_tree_without_mixed_nets.rst`` (R22 and R23). Pictures:
+``r21_eco_trial.rst``, ``r22_tree_without_mixed_nets.rst`` (R22 and R23),
+``r24_trunk_diodes_and_eco_repairs.rst``. Pictures:
 ``r03_placed.png`` (R03a), ``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to
 met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
 ``r19_placed.png`` and ``r19_routed.png`` (R19), ``r23_routed.png`` and
-``r23_routed_small.png`` (R23). ``signoff.csv`` is generated: ``signoff run --record``
-wrote it in run R23.
+``r23_routed_small.png`` (R23), ``r24_routed.png`` and ``r24_routed_small.png``
+(R24). ``signoff.csv`` is generated: ``signoff run --record`` wrote it in run R24.

@@ -1,0 +1,112 @@
+R24: trunk diodes, and ECO rounds that repair new and long nets
+===============================================================
+
+R24 is the flow from the clock-tree database of run R23 (the R19 placement and the
+tree without mixed nets; the placement and tree scripts did not change since), in a
+work tree with its own build folder, 8 threads and the detailed router at 10: the
+clock-route stage of commit c61ed3f, which adds the trunk diodes (commit a7e060b then
+only drops a report option of its incremental global route, which wrote the report under
+a garbled name in the working folder), global and detailed routing, then both ECO rounds
+with the scripts of commit 4998beb, the final stage, extraction and ``make signoff``.
+
+The changes come from the R23 sign-off and from a third-round trial on the R23 database
+(below): the trunk stage repairs its own antennas, and each ECO round puts buffers
+beside SRAM and other inputs whose nets break the antenna rule despite a diode, puts a
+repeater on each routed net that repair leaves over the slew limit, repairs slew and
+capacitance once more on the placement estimate, then setup and hold once more on the
+extracted wires.
+
+How it was run. The first attempt of the first ECO round ran the ECO script of commit
+3877e36 and released the 84 trunk diodes in the antenna repair's legalization; one of
+them moved a site off its trunk's via stack, which left it unconnected. Commit 4998beb
+keeps them fixed, and the round was run again from the routed database with the
+scripts of that commit; the second round then ran with them too. Its routing stopped
+twice on a pin without an access point (DRT-1231), and ``flow/eco_round.sh`` started
+the round again each time; the third attempt routed. The routing stage (5_2) was not
+run again for commit 4998beb: its change touches only ECO rounds and the diodes of held
+trunks, and the stage's repair was skipped (341 antenna nets, over its limit of 100).
+
+================================  =================================================
+Stage                             Result
+================================  =================================================
+trunk stage                       759 trunks, 0 violations; antenna pins over the
+                                  ratio 54, 22, 6, 1, 1, 0 in six checks, 84 diodes;
+                                  1,453 cells fixed
+global routing                    no overflow (met1 to met4 at 35, 38, 20 and 24%);
+                                  -1.208 ns setup at ss before repair, -0.102 ns
+                                  after it, hold +0.059 ns at ff; antenna repair on
+                                  the global routes 1,610 violations to 14
+detailed routing                  50,711; 24,775; 23,191; 2,702; 131; 6; **0** after
+                                  7 rounds, 19.5 minutes at 10 threads; 341 antenna
+                                  nets, repair skipped
+ECO round 1, extracted wires      setup -0.195 to +0.089 ns at ss (flow SDC), hold
+                                  +0.044 to +0.059 ns at ff, slew pins 1,191 to 128;
+                                  12 antenna buffers, 46 repeaters; on the placement
+                                  estimate 294 slew and 46 capacitance pins to 0;
+                                  1,696 cells changed, 4,950 nets routed again
+ECO round 1, routing              17,469 to **0** after 6 rounds; 411 antenna nets
+                                  took 1,543 diodes (6,343 to **0**), 76 took 570
+                                  (1,582 to **0**); 44 antenna nets left
+ECO round 2, extracted wires      setup -0.039 to +0.088 ns at ss, hold +0.047 to
+                                  +0.057 ns at ff, slew pins 157 to 80; 42 antenna
+                                  buffers, 25 repeaters; on the placement estimate
+                                  155 slew and 8 capacitance pins to 0; 253 cells
+                                  changed, 658 nets routed again (two of them for
+                                  DRT-1231)
+ECO round 2, routing              4,383 to **0** after 6 rounds; 23 antenna nets
+                                  (730 to **0**), then 6 (42 to **0**); 4 antenna
+                                  nets left by the router's check
+================================  =================================================
+
+Third-round trial on R23 (by hand, not committed). The ECO script of commit 3877e36
+without its repeaters, then routing, on the R23 routed database: sign-off's own
+figures were 421 slew pins and 21 capacitance pins there. The round's own reading after
+routing, on the kit's max and min extraction: setup +0.081 ns, hold +0.058 ns, 223 slew
+pins on 51 nets, no capacitance pin, 48 antenna nets (46 of them the held trunks). The
+51 nets were nearly all 550 to 1,300 um long and driven by buf_12 or buf_16 already,
+so repair had seen them over the limit but sized its fix on the estimate. With the
+repeaters the same trial read 137 slew pins and -0.169 ns of setup on a scan-enable
+path that a repeater lengthened, since the repeaters came after the timing repair;
+so setup and hold are repaired once more after them.
+
+Sign-off on R24 (``signoff run --record``, both modes, three corners, from the
+Makefile's sign-off rule) ended SIGNOFF FAIL with 23 checks passed. Its one failed item
+asked for the pending capacitance row to go, since no pin is over its capacitance limit
+now; the row is removed. Routing and DRC found nothing, LVS has no short, and every
+other miss is a pending row:
+
+====================================  ====================  ==============================
+Sign-off figure                       R23                   R24
+====================================  ====================  ==============================
+setup, worst of both modes            +0.074 ns             +0.037 ns
+hold                                  +0.058 ns             +0.059 ns
+antenna nets                          84 (46 held trunks)   4
+slew pins over, ss / tt / ff          421 / 143 / 82        66 / 2 / 0
+capacitance pins over, ss             21                    0
+routing markers, DRC violations       0, 0                  0, 0
+clocks (tree, port skew, slew)        pass                  pass
+power                                 201.9 mW              202.0 mW
+====================================  ====================  ==============================
+
+The worst setup path runs from an SRAM read-data register of u_chan2 to
+u_covtrack.error2_re[12]. The 4 antenna nets each end at one input of a net that
+carries diodes already (fanout62/A, fanout85/A and fanout81/A on met4, and
+u_chan2.u_mem/csb0); the 66 slew pins lie on long scan-enable and other nets with many
+diodes, worst wire39652/A at 1.206 ns. The second round read no slew pin over the
+limit before its routing. Three of the antenna nets were over the ratio at its start
+too, at another input each (fanout123/A, fanout118/A and fanout106/A), which got a
+buffer; routed again, the nets then broke the rule at the inputs above.
+
+The project's own checks on R24 (the Makefile's rules on ``6_final.odb`` and
+``6_final.spef``): manufacturability 0 exceptions (759 trunks, 2,212 trunk pins with
+the 84 trunk diodes, 15,407 padded cells, 821 reserved tracks); clock skew 0.570 ns at
+ss, 0.353 ns at tt and 0.255 ns at ff, which passes the 0.6 ns target (R23: 0.714 ns at
+ss); clock slew 0.606 ns at worst; utilization 44.8% starting and 48.6% final; IR drop
+0.027% on VDD and 0.032% on VSS; scan shift through all eight chains in Verilator and
+Icarus; decision latency 8 cycles in all six slot phases; four-state pass. The
+utilization check first failed in this build folder, since its synthesis statistics had
+not been copied from R23's; it passed with them. ``make handoff`` and ``make
+handoff-check`` pass on R24's views.
+
+Not run on R24: ``make handoff-cases`` (last run on the R23 views), and a ``make
+signoff`` from a clean checkout.
