@@ -110,3 +110,37 @@ handoff-check`` pass on R24's views.
 
 Not run on R24: ``make handoff-cases`` (last run on the R23 views), and a ``make
 signoff`` from a clean checkout.
+
+Report excerpts, run R24
+------------------------
+
+The manufacturability report on the routed database (``make manufacturability``,
+``build/phys/manufacturability.rpt``; the hand-off copy in ``build/handoff/`` is the
+same report), its table:
+
+::
+
+    rule                            checked       exceptions    result
+    clock trunks on met3 and met4   759 nets      0             pass
+    clock trunk via stacks at pins  2212 pins     -             11051 shapes allowed
+    one site of padding             15407 cells   0             pass
+    reserved met4 tracks, supplies  821 tracks    0             pass
+    reserved met4 tracks, signals   138086 nets   0             pass
+
+Sign-off's clock-skew own check (``make clock-skew``, ``build/phys/clock_skew.rpt``):
+
+::
+
+    corner    registers  macro_pins  min_latency  max_latency  skew   limit  result
+    slow      9810       18          6.709        7.278        0.570  0.6    pass
+    typical   9810       18          3.828        4.182        0.353  0.6    pass
+    fast      9810       18          2.604        2.860        0.255  0.6    pass
+
+Sign-off's slack items, worst of each kind at ss_100C_1v60 in func mode
+(``build/signoff/full/report.json``):
+
+::
+
+    setup    0.036989 ns  u_chan2.port1_read_data[11]$_DFF_P_/Q to u_covtrack.error2_re[12]$_SDFFCE_PN1P_/D
+    hold     0.29406 ns   (ss); 0.05912 ns at ff_n40C_1v95, u_impulse.limit_low_3[0][10]$_DFF_P_/Q
+             to u_maxlog.u_fifo.storage[13][32]$_DFFE_PP_/SCD
