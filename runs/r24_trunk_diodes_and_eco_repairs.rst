@@ -127,7 +127,7 @@ same report), its table:
     reserved met4 tracks, supplies  821 tracks    0             pass
     reserved met4 tracks, signals   138086 nets   0             pass
 
-Sign-off's clock-skew own check (``make clock-skew``, ``build/phys/clock_skew.rpt``):
+The project's own clock-skew check (``make clock-skew``, ``build/phys/clock_skew.rpt``):
 
 ::
 
