@@ -50,7 +50,7 @@ cts: $(FLOW_BUILD)/5_cts.odb
 clock-route: $(FLOW_BUILD)/5_clock_route.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_5_eco.odb
+eco: $(FLOW_BUILD)/5_6_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 spef: $(FLOW_BUILD)/6_final.spef
 gds: $(FLOW_BUILD)/6_final.gds
@@ -137,8 +137,9 @@ $$(FLOW_BUILD)/$(2)_eco.odb: $$(FLOW_BUILD)/$(1).odb $$(FLOW_BUILD)/$(1)_max.spe
 endef
 $(eval $(call eco_round,5_route,5_4,5_2_route.guide))
 $(eval $(call eco_round,5_4_eco,5_5,5_4_route.guide))
+$(eval $(call eco_round,5_5_eco,5_6,5_5_route.guide))
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_eco.odb flow/final.tcl $(FILL_RULES)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_6_eco.odb flow/final.tcl $(FILL_RULES)
 	$(STAGE) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb flow/extract.tcl
