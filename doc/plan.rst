@@ -481,7 +481,7 @@ again in each round broke the rule elsewhere (54, 13, 8 and 5 pins over in four 
 run R24); routing only the changed trunks went from 54 pins over to 22, 6, 1, 1 and
 none, with 84 diodes in five rounds.
 
-The routed block then gets two ECO rounds (``flow/eco.tcl``). Each reads the parasitics
+The routed block then gets three ECO rounds (``flow/eco.tcl``). Each reads the parasitics
 that ``flow/extract.tcl`` takes from the routed database at the kit's max and min rules,
 repairs slew, capacitance, setup and hold, legalizes only the new and resized cells and
 removes the wires of the nets that changed. The routing scripts then route those nets
@@ -518,6 +518,12 @@ Two faults of the ECO's routing showed in run R24 and are handled:
 * The antenna repair's legalization released every fixed diode, those of the held
   trunks too, and moved one trunk diode by a site, off the via stack of its trunk. Only
   the diodes of regular nets are released now.
+
+Each round's own routing puts a few nets over a limit that the round read clean before
+it: after R24's second round, sign-off found 66 slew pins and 4 antenna nets. A third
+round (run R25) took them to 38 and 3, on the same few long nets with many diodes and
+loads, where each round buffers the inputs over the limit and routing then puts
+another input of the same net over.
 
 Floorplan
 ---------

@@ -123,6 +123,9 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_SCRIPTS) $(SRAM_FLO
 # The first round (5_4) also repairs every antenna net after its routing. Its new
 # buffers were sized on estimated wires, and in run R22 some drove several times the
 # load that routing gave them, so a second round (5_5) repairs on the routed wires again.
+# Each round's own routing puts a few nets over a limit that the round read clean before
+# it, so a third round (5_6) takes those (run R25: 66 slew pins to 38, 4 antenna nets
+# to 3).
 # $(call eco_round,input database,step,guides of the input)
 RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 define eco_round

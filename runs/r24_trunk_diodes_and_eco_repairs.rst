@@ -144,3 +144,40 @@ Sign-off's slack items, worst of each kind at ss_100C_1v60 in func mode
     setup    0.036989 ns  u_chan2.port1_read_data[11]$_DFF_P_/Q to u_covtrack.error2_re[12]$_SDFFCE_PN1P_/D
     hold     0.29406 ns   (ss); 0.05912 ns at ff_n40C_1v95, u_impulse.limit_low_3[0][10]$_DFF_P_/Q
              to u_maxlog.u_fifo.storage[13][32]$_DFFE_PP_/SCD
+
+R25: a third ECO round
+----------------------
+
+R25 is a third round (5_6) of the same ECO scripts on the R24 routed database, in a
+work tree of its own (its flow files are those of commit bb97fc9), then the final stage,
+extraction and ``signoff run --record`` with the project's own checks and the hand-off
+views. The round read setup +0.037 ns and 66 slew pins on the routed database, the same
+as R24's sign-off; it put 4 antenna buffers and 18 repeaters in, changed 46 cells and
+routed 104 nets again (876 to **0** after 5 rounds; 8 antenna nets, then 5, then 3 by
+the router's check).
+
+====================================  ====================  ==============================
+Sign-off figure                       R24                   R25
+====================================  ====================  ==============================
+setup, worst of both modes            +0.037 ns             +0.064 ns
+hold                                  +0.059 ns             +0.058 ns
+antenna nets                          4                     3
+slew pins over, ss / tt / ff          66 / 2 / 0            38 / 0 / 0
+capacitance pins over                 0                     0
+routing markers, DRC violations       0, 0                  0, 0
+power                                 202.0 mW              202.0 mW
+====================================  ====================  ==============================
+
+Sign-off ended SIGNOFF FAIL with 23 checks passed, and its one failed item is again the
+capacitance row that R24's run asked to remove (this run read the pending list of the
+R24 work tree, from before the removal). The 3 antenna nets are the three of R24's
+that ended at fanout buffers, now at other fanout buffers of the same nets (fanout8/A,
+fanout10/A, fanout9/A); the slew pins lie on the same long nets with many diodes,
+worst wire39652/A at 1.141 ns. Each round buffers the inputs over a limit at its start,
+and its routing puts another input of the same net over, so these few nets need a fix
+of their own rather than more rounds.
+
+Own checks on R25: manufacturability 0 exceptions, clock skew 0.573 / 0.356 /
+0.257 ns (ss / tt / ff), clock slew 0.605 ns, utilization 48.6% final, IR drop 0.027%
+and 0.032%, scan shift, latency and four-state pass; ``make handoff`` and ``make
+handoff-check`` pass on its views.

@@ -53,6 +53,8 @@ R24    route (7)   aeb25ed          --         --          --         0         
 R24    ECO 1       aeb25ed          +0.089     0.000       +0.059     --        0      --          --
 R24    ECO 2       aeb25ed          +0.088     0.000       +0.057     --        0      --          --
 R24    sign-off    aeb25ed          +0.037     0.000       +0.059     0         0      1.01        --
+R25    ECO 3       aeb25ed          +0.055     0.000       +0.055     --        0      --          --
+R25    sign-off    aeb25ed          +0.064     0.000       +0.058     0         0      1.01        --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -105,7 +107,9 @@ R24 is the R23 clock-tree database taken through the trunk stage with its antenn
 diodes, routing and both ECO rounds with the scripts of commit 4998beb, then ``make
 signoff``; its rows read as R22's and R23's. The CI flow from clean clones of commits
 a7e060b and 4998beb with an empty home folder passed all eight checks (63 and
-57 minutes, beside the R24 run).
+57 minutes, beside the R24 run). R25 is a third ECO round on the R24 database (commit
+bb97fc9, whose flow files are those of the run's work tree), then the final stage and
+``signoff run --record`` with the project's own checks.
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
@@ -116,9 +120,10 @@ Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r16_first_detailed_round.rst``, ``r17_route_from_def.rst``,
 ``r18_pin_access_trials.rst``, ``r19_routed_clean.rst``, ``r20_llr_floorplan_trial.rst``,
 ``r21_eco_trial.rst``, ``r22_tree_without_mixed_nets.rst`` (R22 and R23),
-``r24_trunk_diodes_and_eco_repairs.rst``. Pictures:
+``r24_trunk_diodes_and_eco_repairs.rst`` (R24 and R25). Pictures:
 ``r03_placed.png`` (R03a), ``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to
 met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
 ``r19_placed.png`` and ``r19_routed.png`` (R19), ``r23_routed.png`` and
 ``r23_routed_small.png`` (R23), ``r24_routed.png`` and ``r24_routed_small.png``
-(R24). ``signoff.csv`` is generated: ``signoff run --record`` wrote it in run R24.
+(R24), ``r25_routed.png`` and ``r25_routed_small.png`` (R25). ``signoff.csv`` is
+generated: ``signoff run --record`` wrote it in run R25.
