@@ -50,7 +50,7 @@ cts: $(FLOW_BUILD)/5_cts.odb
 clock-route: $(FLOW_BUILD)/5_clock_route.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_6_eco.odb
+eco: $(FLOW_BUILD)/5_7_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 spef: $(FLOW_BUILD)/6_final.spef
 gds: $(FLOW_BUILD)/6_final.gds
@@ -125,9 +125,14 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_SCRIPTS) $(SRAM_FLO
 # load that routing gave them, so a second round (5_5) repairs on the routed wires again.
 # Each round's own routing puts a few nets over a limit that the round read clean before
 # it, so a third round (5_6) takes those (run R25: 66 slew pins to 38, 4 antenna nets
-# to 3).
-# $(call eco_round,input database,step,guides of the input)
+# to 3). A last round (5_7) in split mode (flow/eco_split.tcl) repairs nothing: it puts
+# repeaters along the routed path of each net still near the slew limit and diodes
+# beside the inputs of each net still over the antenna ratio, so that its routing
+# touches only those nets.
+# $(call eco_round,input database,step,guides of the input,mode)
 RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+ECO_SCRIPTS = flow/eco.tcl flow/eco_repair.tcl flow/eco_split.tcl flow/route_split.py flow/antenna_report.tcl \
+  flow/eco_round.sh flow/clock_trunk.tcl
 define eco_round
 $$(FLOW_BUILD)/$(1)_%.spef: $$(FLOW_BUILD)/$(1).odb flow/extract.tcl
 	EXTRACT_DB=$$< EXTRACT_RULES=$$(RCX_RULES).$$*.calibre EXTRACT_SPEF=$$@.tmp \
@@ -135,14 +140,15 @@ $$(FLOW_BUILD)/$(1)_%.spef: $$(FLOW_BUILD)/$(1).odb flow/extract.tcl
 	mv $$@.tmp $$@
 
 $$(FLOW_BUILD)/$(2)_eco.odb: $$(FLOW_BUILD)/$(1).odb $$(FLOW_BUILD)/$(1)_max.spef $$(FLOW_BUILD)/$(1)_min.spef \
-  flow/eco.tcl flow/eco_round.sh flow/clock_trunk.tcl $$(ROUTE_SCRIPTS) $$(SRAM_FLOW_LEF) $$(CONSTRAINTS)
-	OPENROAD=$$(OPENROAD) ROUTE_THREADS=$$(ROUTE_THREADS) bash flow/eco_round.sh $(1) $(2) $(3)
+  $$(ECO_SCRIPTS) $$(ROUTE_SCRIPTS) $$(SRAM_FLOW_LEF) $$(CONSTRAINTS)
+	ECO_MODE=$(4) OPENROAD=$$(OPENROAD) ROUTE_THREADS=$$(ROUTE_THREADS) bash flow/eco_round.sh $(1) $(2) $(3)
 endef
-$(eval $(call eco_round,5_route,5_4,5_2_route.guide))
-$(eval $(call eco_round,5_4_eco,5_5,5_4_route.guide))
-$(eval $(call eco_round,5_5_eco,5_6,5_5_route.guide))
+$(eval $(call eco_round,5_route,5_4,5_2_route.guide,repair))
+$(eval $(call eco_round,5_4_eco,5_5,5_4_route.guide,repair))
+$(eval $(call eco_round,5_5_eco,5_6,5_5_route.guide,repair))
+$(eval $(call eco_round,5_6_eco,5_7,5_6_route.guide,split))
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_6_eco.odb flow/final.tcl $(FILL_RULES)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_7_eco.odb flow/final.tcl $(FILL_RULES)
 	$(STAGE) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb flow/extract.tcl
