@@ -15,8 +15,12 @@
 # The three antenna nets had diodes already, so the routing stage's repair adds none
 # (GRT-0243), and a buffer beside the input over the ratio (the repair mode) moved the
 # violation to another input of the same net in each round. Here each load input of
-# such a net gets a diode beside it, so that the rule holds at whichever input the new
-# route leaves the long wire.
+# such a net gets diodes beside it, so that the rule holds at whichever input the new
+# route leaves the long wire. In the trial on run R25's third round (run R27), one diode
+# beside fanout10/A raised the limit of its met4 side area from 8,538 to 10,798, but the
+# net's new route brought the ratio from 10,661 to 11,174, still over. So each input
+# of a net with at most eight gets three diodes, about 6,800 more of the limit; a net
+# with more inputs gets one at each.
 #
 # Nothing else changes: no sizing and no timing repair, so that the round's routing
 # touches as few nets as it can.
@@ -164,6 +168,7 @@ dict for {name net} $antenna_nets {
     puts $report "antenna net $name: [expr {$has_diode ? {a held trunk} : {no diode yet}}], left alone"
     continue
   }
+  set per_input [expr {[llength $loads] <= 8 ? 3 : 1}]
   foreach iterm $loads {
     set inst [$iterm getInst]
     lassign [pin_position $iterm] x y
@@ -178,15 +183,17 @@ dict for {name net} $antenna_nets {
         3 { set y [expr {[$box yMax] + 3 * $dbu}] }
       }
     }
-    set diode [odb::dbInst_create $block $diode_master "eco_split_diode_${step}_$diodes_placed"]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect $net
-    dpl::set_padding_inst $diode 1 1
-    lappend diode_insts $diode $iterm
-    incr diodes_placed
+    for {set k 0} {$k < $per_input} {incr k} {
+      set diode [odb::dbInst_create $block $diode_master "eco_split_diode_${step}_$diodes_placed"]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      dpl::set_padding_inst $diode 1 1
+      lappend diode_insts $diode $iterm
+      incr diodes_placed
+    }
   }
-  puts $report "antenna net $name: a diode beside each of its [llength $loads] load inputs"
+  puts $report "antenna net $name: $per_input diodes beside each of its [llength $loads] load inputs"
 }
 puts $report "antenna nets: [dict size $antenna_nets], diodes placed: $diodes_placed"
 
