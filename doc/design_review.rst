@@ -185,8 +185,12 @@ that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
      - medium
      - The strip and the margin keep their rows under soft blockages, so the drivers of
        those pins sit beside them. The write has a whole cycle, and buf_16 gives din0
-       0.22 to 0.34 ns of slew over that run.
-     - Slack and electrical at global routing and sign-off.
+       0.22 to 0.34 ns of slew over that run. After routing, the din0 nets of u_chan2
+       and u_bgcov1 ran about 1,000 um round the middle column, and 11 of their pins
+       were over 0.75 ns at ss in run R25; the split ECO round puts repeaters along
+       those routes (plan, Clock tree).
+     - Slack and electrical at global routing and sign-off; sign-off's electrical check
+       on run R29 (no pin over).
    * - F4
      - The read ports are not on one edge: addr1[7:8] sit on the port 0 edge, addr1[2:6]
        320 to 349 um along the channel edge and csb1 20.6 um from the read corner, so

@@ -4,7 +4,7 @@ Mersey-NSD integration notes
 These notes are for the chip team that places ``mersey_nsd`` beside the analog front
 end. The ports and registers are specified in ``doc/interface.rst``, and the plan
 (``doc/plan.rst``) gives the floorplan and clocking. Every figure below comes from the
-routed database of run R25 (commit bb97fc9) and its hand-off views.
+routed database of run R29 (commit f2fd43f) and its hand-off views.
 
 Outline and pins
 ----------------
@@ -68,9 +68,9 @@ them, at each corner of the routed database:
 ================  =====================  =====================  ===============
 Corner            clk insertion (ns)     pclk insertion (ns)    core skew (ns)
 ================  =====================  =====================  ===============
-ss_100C_1v60      6.471 to 7.004         1.384 to 1.450         0.573
-tt_025C_1v80      3.606 to 3.947         0.789 to 0.832         0.356
-ff_n40C_1v95      2.375 to 2.601         0.534 to 0.560         0.257
+ss_100C_1v60      6.469 to 7.007         1.384 to 1.450         0.580
+tt_025C_1v80      3.605 to 3.947         0.789 to 0.832         0.359
+ff_n40C_1v95      2.374 to 2.603         0.534 to 0.560         0.259
 ================  =====================  =====================  ===============
 
 The insertion delays are the rising minimum and maximum clock tree paths of the
@@ -116,7 +116,7 @@ The block's own drop analysis (``make ir-drop``) feeds its grid where the chip's
 crosses the met4 straps. It takes the chip's met5 to be laid as the sky130hd platform
 lays its own: horizontal straps 1.6 um wide, 27.2 um apart per net, VDD 13.6 um above
 the block's bottom edge and VSS half a pitch above it, with a via4 at every crossing of
-a strap of the same net. On run R25 the worst drop was 0.48 mV (0.027%) on VDD and 0.57 mV
+a strap of the same net. On run R29 the worst drop was 0.48 mV (0.027%) on VDD and 0.57 mV
 (0.032%) on VSS, with 90.0 mW in the block's grid. With met5 ten times sparser (272 um, run R07) the
 drop was 1.76 mV and 1.29 mV, so the figure hardly depends on the chip's pitch.
 
@@ -173,12 +173,13 @@ pins on the tree.
 What stays open
 ---------------
 
-The block is not signed off, and ``signoff/pending`` lists what is open with its
-reason. For the chip, these rows matter:
+The block is not signed off: its figures come from run R29, whose database was built in
+stages across several runs, and no clean checkout has yet run ``make signoff`` to the
+end with the current flow. ``signoff/pending`` lists what is open with its reason; in
+R29 only its 'tool:' rows stay open. For the chip, these matter:
 
 * Sign-off's grid, macro-supply, IR-drop and LVS-open checks judge the block alone,
   where each SRAM ring is a separate piece until the chip's met5 lands on its bars. The
   chip's own checks must show every ring joined.
-* 3 nets break an antenna rule, each at a buffer's input, and 38 pins are over the slew
-  limit at ss, up to 1.14 ns on long scan-enable and other nets. Both are inside the block; the GDS and the views will change where
-  they are repaired.
+* Until a clean checkout's run matches these figures, the views are those of R29 and may
+  change with that run.

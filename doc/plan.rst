@@ -481,7 +481,8 @@ again in each round broke the rule elsewhere (54, 13, 8 and 5 pins over in four 
 run R24); routing only the changed trunks went from 54 pins over to 22, 6, 1, 1 and
 none, with 84 diodes in five rounds.
 
-The routed block then gets three ECO rounds (``flow/eco.tcl``). Each reads the parasitics
+The routed block then gets three ECO rounds in repair mode and a last one in split mode
+(``flow/eco.tcl``). Each repair round reads the parasitics
 that ``flow/extract.tcl`` takes from the routed database at the kit's max and min rules,
 repairs slew, capacitance, setup and hold, legalizes only the new and resized cells and
 removes the wires of the nets that changed. The routing scripts then route those nets
@@ -524,6 +525,25 @@ it: after R24's second round, sign-off found 66 slew pins and 4 antenna nets. A 
 round (run R25) took them to 38 and 3, on the same few long nets with many diodes and
 loads, where each round buffers the inputs over the limit and routing then puts
 another input of the same net over.
+
+Those nets were not short of drive: the two read in full were driven by a buf_8, but
+their routed wires went round the macros. net40843 runs 1,029 um, on met1 and met2, to
+u_chan2.u_mem/din0[25] 430 um away (0.912 ns at ss), and net38369 (scan enable)
+1,581 um to wire39652/A 445 um away (1.141 ns). On both, the repeaters of the three
+repair rounds stood side by side at the driver: each was put halfway between the driver
+and the loads' centre, off the route. The last round (5_7, ``flow/eco_split.tcl``)
+repairs nothing. For each net with a pin over 0.675 ns at ss on the extracted wires
+(10% under the SDC's limit), ``flow/route_split.py`` follows the routed wire from the
+driver and puts a buf_8 every 300 um of path, each driving every load beyond it, so
+each new net can follow its piece of the old route. Each input of a net that is over
+the antenna ratio and has diodes already gets three diodes beside it. On R25's
+third-round database (run R29) the round split 32 of the 35 nets over 0.675 ns with 103
+repeaters (3 were shorter than 300 um along their wires) and put 9 diodes at the 3
+antenna nets; its routing's antenna repair put 16 diodes on 3 nets that had none.
+Sign-off then found no pin over the slew limit at any corner and no net over the
+antenna ratio. With one diode an input (run R27), the new route of net36655 brought
+its met4 ratio from 10,661 to 11,174 against a limit raised to 10,798, so the round
+puts three.
 
 Floorplan
 ---------

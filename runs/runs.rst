@@ -55,6 +55,10 @@ R24    ECO 2       aeb25ed          +0.088     0.000       +0.057     --        
 R24    sign-off    aeb25ed          +0.037     0.000       +0.059     0         0      1.01        --
 R25    ECO 3       aeb25ed          +0.055     0.000       +0.055     --        0      --          --
 R25    sign-off    aeb25ed          +0.064     0.000       +0.058     0         0      1.01        --
+R27    ECO split   aeb25ed          +0.066     0.000       --         --        0      --          --
+R27    sign-off    aeb25ed          +0.066     0.000       +0.057     0         0      1.01        --
+R29    ECO split   aeb25ed          --         --          --         --        0      --          --
+R29    sign-off    aeb25ed          +0.064     0.000       +0.057     0         0      1.01        --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -111,6 +115,17 @@ a7e060b and 4998beb with an empty home folder passed all eight checks (63 and
 bb97fc9, whose flow files are those of the run's work tree), then the final stage and
 ``signoff run --record`` with the project's own checks.
 
+R26 was a clean clone of commit ccb6863 with an empty build folder and ``make
+signoff``; it was stopped in placement once the split ECO round was written, and
+decided nothing. R27 and R29 take R25's third-round database through the split ECO
+round (5_7) with the scripts of commits c8c6cb9 and f2fd43f, then ``make signoff``; R29
+was signed off again with ``--record`` on the pending list of commit 3ceb9c3. The R27
+ECO row is the project's own reading of its routed output (flow SDC, max extraction),
+before sign-off; the split round repairs no timing, so it reports no slack of its own.
+R28 is a clean clone of commit f2fd43f with an empty home and build folder and ``make
+signoff``, started at 21:51 UTC. Its synthesized netlist, placement and clock-tree
+database equal R25's byte for byte (md5), and so does the database of its trunk stage; its state at the stop is in the closing note of this series.
+
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
 ``r05_clock_tree_and_routing.rst``, ``r07_routing_and_signoff.rst``,
@@ -120,10 +135,12 @@ Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r16_first_detailed_round.rst``, ``r17_route_from_def.rst``,
 ``r18_pin_access_trials.rst``, ``r19_routed_clean.rst``, ``r20_llr_floorplan_trial.rst``,
 ``r21_eco_trial.rst``, ``r22_tree_without_mixed_nets.rst`` (R22 and R23),
-``r24_trunk_diodes_and_eco_repairs.rst`` (R24 and R25). Pictures:
+``r24_trunk_diodes_and_eco_repairs.rst`` (R24 and R25), ``r27_split_round.rst`` (R27
+and R29). Pictures:
 ``r03_placed.png`` (R03a), ``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to
 met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
 ``r19_placed.png`` and ``r19_routed.png`` (R19), ``r23_routed.png`` and
 ``r23_routed_small.png`` (R23), ``r24_routed.png`` and ``r24_routed_small.png``
-(R24), ``r25_routed.png`` and ``r25_routed_small.png`` (R25). ``signoff.csv`` is
-generated: ``signoff run --record`` wrote it in run R25.
+(R24), ``r25_routed.png`` and ``r25_routed_small.png`` (R25), ``r29_routed.png`` and
+``r29_routed_small.png`` (R29). ``signoff.csv`` is generated: ``signoff run --record``
+wrote it in run R29's second sign-off run.

@@ -8,44 +8,47 @@ the noise covariance of that state, factors the whitened 2x2 channel and sends f
 sky130hd at 80 MHz, with nine sky130_sram_2kbyte_1rw1r_32x512_8 macros, on an L-shaped
 outline that leaves its northeast corner to the analog front end.
 
-![Routed mersey_nsd, run R25: met1 to met4 of the final GDS](runs/r25_routed_small.png)
+![Routed mersey_nsd, run R29: met1 to met4 of the final GDS](runs/r29_routed_small.png)
 
-The block is **not signed off**. The figures below come from run R25: the R23
-clock-tree database (placement as in run R19, the tree without mixed nets) through the
-trunk stage with its antenna diodes, routing and two ECO rounds with the scripts of
-commit 4998beb (run R24), then the third ECO round of commit bb97fc9, the final stage
-and sign-off. Sign-off's verdict there is **SIGNOFF FAIL**, with 23 checks passed. Its
-one failed item is the pending capacitance row, which the run asked to remove since no
-pin is over its capacitance limit now; the row is gone, and every other miss is a
-pending row: the 'tool:' rows of the SRAM supplies, 3 antenna nets and 38 signal pins
-over the slew limit at ss. Setup and hold, routing, DRC, LVS shorts,
-the clocks, the gate-level bench, equivalence and rtl pass. Each pending row is listed
-under Open items below.
+The block is **not signed off**: no clean checkout has yet run `make signoff` to the
+end with the current flow. The figures below come from run R29: the database of run
+R25's third ECO round (the R23 clock-tree database, placement as in run R19, then the
+trunk stage, routing and three ECO rounds with the scripts of commits 4998beb and
+bb97fc9), then the split ECO round, the final stage and `make signoff` with the scripts
+of commit f2fd43f, and `signoff run --record` again with the pending list of commit
+3ceb9c3. Sign-off's verdict there is **SIGNOFF OPEN**, with 25 checks passed, and the only open
+rows are the 'tool:' rows of the SRAM supplies, listed under Open items below. Setup and hold,
+slew, capacitance, antennas, routing, DRC, LVS shorts, the clocks, the gate-level bench,
+equivalence and rtl pass, and so do the project's own checks. Run R28, a clean clone of
+commit f2fd43f with an empty home and build folder running `make signoff`, rebuilt the
+synthesized netlist, the placement, the clock tree and the trunk stage byte for byte
+as R25 had them; it had not reached sign-off when these figures were written (see
+`runs/runs.rst`).
 
 ## Targets and results
 
-| Target | Specification | Result (run R25 unless named) | Run, commit |
+| Target | Specification | Result (run R29 unless named) | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 12.5 ns at ss_100C_1v60, 0.38 ns setup uncertainty | sign-off: setup +0.064 ns, every endpoint in both modes at all three corners | R25, bb97fc9 |
-| Hold | 50 ps uncertainty | sign-off: +0.058 ns, every endpoint in both modes at all three corners | R25, bb97fc9 |
-| Throughput | one carrier every 6 cycles | bench_carrier_cycles 6 (sign-off's bench) | R25, bb97fc9 |
-| Last carrier to first covariance read | at most 9 cycles | 8 cycles in all six slot phases (`make latency`) | R25 |
-| Cells | about 38,000 (planned 120,000 after synthesis) | 121,608 synthesized, 117,907 logic cells; sign-off's size check passes | R25, bb97fc9 |
-| Starting and final utilization | 45% starting | 44.8% of the 7.35 mm2 L core from the synthesized area; 48.6% final (cells and macros) | R25 (`make utilization`) |
-| Core clock skew | 0.6 ns | sign-off's clocks check passes; own check over 9,810 register and 18 macro clock pins, platform extraction model: 0.573 ns at ss, 0.356 ns at tt, 0.257 ns at ff (R23: 0.714 ns at ss) | R25 (`make clock-skew`) |
-| Clock slew | the SDC's 0.75 ns | sign-off's clocks check passes; 0.605 ns worst at ss over 16,095 clock network pins (`make clock-slew`) | R25 |
-| Signal slew and capacitance | Liberty and SDC limits | 38 pins over 0.75 ns at ss (none at tt or ff), worst 1.141 ns; no pin over its capacitance limit | R25, bb97fc9 |
+| Core clock | 12.5 ns at ss_100C_1v60, 0.38 ns setup uncertainty | sign-off: setup +0.064 ns, every endpoint in both modes at all three corners | R29, f2fd43f |
+| Hold | 50 ps uncertainty | sign-off: +0.057 ns, every endpoint in both modes at all three corners | R29, f2fd43f |
+| Throughput | one carrier every 6 cycles | bench_carrier_cycles 6 (sign-off's bench) | R29, f2fd43f |
+| Last carrier to first covariance read | at most 9 cycles | 8 cycles in all six slot phases (`make latency`) | R29, f2fd43f |
+| Cells | about 38,000 (planned 120,000 after synthesis) | 121,608 synthesized, 117,907 logic cells; sign-off's size check passes | R29, f2fd43f |
+| Starting and final utilization | 45% starting | 44.8% of the 7.35 mm2 L core from the synthesized area; 48.6% final (cells and macros) | R29 (`make utilization`) |
+| Core clock skew | 0.6 ns | sign-off's clocks check passes; own check over 9,810 register and 18 macro clock pins, platform extraction model: 0.580 ns at ss, 0.359 ns at tt, 0.259 ns at ff (R25: 0.573 ns at ss) | R29 (`make clock-skew`) |
+| Clock slew | the SDC's 0.75 ns | sign-off's clocks check passes; 0.603 ns worst at ss over 16,095 clock network pins (`make clock-slew`) | R29 |
+| Signal slew and capacitance | Liberty and SDC limits | no pin over either limit at any corner (R25: 38 pins over 0.75 ns at ss) | R29, f2fd43f |
 | Global routing overflow | none before detailed routing | none at the first route, none after repair | R24, 4998beb |
-| Detailed routing | no violation | sign-off's routing check and the DRC deck pass; LVS finds no short | R25, bb97fc9 |
-| Antennas | no net over the kit's ratios | 3 nets over, each at one input of a net that has diodes already (R24: 4, R23: 84) | R25, bb97fc9 |
-| Static IR drop | 3% per rail | own analysis, chip's met5 at the platform's pitch, SRAMs fed by the chip: 0.027% on VDD, 0.032% on VSS; sign-off's check is a 'tool:' row | R25 (`make ir-drop`) |
-| Power | -- | 202.0 mW on the workload (SRAMs as Liberty states them) | R25, bb97fc9 |
-| Manufacturability rules | zero exceptions on the routed database | 0 exceptions: 759 clock trunks on met3 and met4 outside their via stacks (2,212 trunk pins, the 84 trunk diodes among them), padding of 15,407 cells, 821 reserved met4 tracks | R25 (`make manufacturability`) |
-| Scan chains | eight, shift through every chain | all eight pass in Verilator and Icarus on the routed netlist | R25 (`make scan-shift`) |
-| Four-state reset | no control output unknown | passes on the synthesized netlist, 739 clk edges after the release | R25 (`make four-state`) |
-| Bench coverage | 90% lines and branches | 99.64% lines, 98.99% branches (sign-off's coverage) | R25, bb97fc9 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control (sign-off's mutants); the three survivors argued in doc/plan.rst | R25, bb97fc9 |
-| Gate-level simulation, equivalence | bench on both netlists; final equal to synthesized | gatesim 22 of 22; equiv 6 of 6 | R25, bb97fc9 |
+| Detailed routing | no violation | sign-off's routing check and the DRC deck pass; LVS finds no short | R29, f2fd43f |
+| Antennas | no net over the kit's ratios | no net over (R25: 3, R24: 4, R23: 84) | R29, f2fd43f |
+| Static IR drop | 3% per rail | own analysis, chip's met5 at the platform's pitch, SRAMs fed by the chip: 0.027% on VDD, 0.032% on VSS; sign-off's check is a 'tool:' row | R29 (`make ir-drop`) |
+| Power | -- | 202.0 mW on the workload (SRAMs as Liberty states them) | R29, f2fd43f |
+| Manufacturability rules | zero exceptions on the routed database | 0 exceptions: 759 clock trunks on met3 and met4 outside their via stacks (2,212 trunk pins, the 84 trunk diodes among them), padding of 15,407 cells, 821 reserved met4 tracks | R29 (`make manufacturability`) |
+| Scan chains | eight, shift through every chain | all eight pass in Verilator and Icarus on the routed netlist | R29 (`make scan-shift`) |
+| Four-state reset | no control output unknown | passes on the synthesized netlist, 739 clk edges after the release | R29 (`make four-state`) |
+| Bench coverage | 90% lines and branches | 99.64% lines, 98.99% branches (sign-off's coverage) | R29, f2fd43f |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control (sign-off's mutants); the three survivors argued in doc/plan.rst | R29, f2fd43f |
+| Gate-level simulation, equivalence | bench on both netlists; final equal to synthesized | gatesim 22 of 22; equiv 6 of 6 | R29, f2fd43f |
 
 ## Open items
 
@@ -57,12 +60,14 @@ These are the rows of `signoff/pending`, with the reason that each is open.
 | macros supply | 18 faults, one per ring and net | tool: as grid, each ring reaches the grid only through the chip's met5 |
 | ir drop | no figure: VDD and VSS are in 10 pieces | tool: the drop is computed only on a supply in one piece; `make ir-drop` stands in (0.027% and 0.032% against 3%) |
 | lvs opens | VDD and VSS each in 10 pieces | tool: as grid, until the chip's met5 joins the rings |
-| antenna nets | 3 nets | each ends at one input of a net that already has diodes, so repair after routing adds none (GRT-0243); each ECO round buffers the inputs over the ratio at its start, and its routing puts another input of the same net over |
-| electrical slew | 38 pins at ss; worst 1.141 ns at wire39652/A | long scan-enable and other nets with many diodes; the last ECO round read no pin over the limit before its routing, on the extracted wires of the unchanged nets and the placement estimate of the new ones, and its routing put these over |
+The 'tool:' rows were run again with signoff 1.6d, as a notice asked: on the R25
+database alone (`--only grid,macros,ir,lvs`) and in R29's full run. Each fails as
+before, only because the rings reach the grid through the chip's met5. The antenna and slew rows are
+gone: with the split ECO round, sign-off found no antenna net and no slew pin (R29).
 
-The project's own checks that stand in for or add to sign-off, on run R25: `make
-clock-skew` passes (0.573 ns at ss against 0.6, with the platform's single nominal
-extraction model); `make clock-slew` passes (0.605 ns at worst); `make
+The project's own checks that stand in for or add to sign-off, on run R29: `make
+clock-skew` passes (0.580 ns at ss against 0.6, with the platform's single nominal
+extraction model); `make clock-slew` passes (0.603 ns at worst); `make
 manufacturability` passes with 0 exceptions; `make ir-drop` passes (0.027% on VDD,
 0.032% on VSS).
 
@@ -73,12 +78,12 @@ from the routed database, and reads each one back: the GDS, the LEF abstract wit
 outline, pins, supply ports and obstructions, Liberty models at ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95, the netlist with and without supply pins, one SPEF per
 extraction corner, one stand-alone SDC per mode, the pin order and the manufacturability
-report. `doc/integration.rst` explains how to read them. On run R25 every read-back
-check passes; `make handoff-cases`, which shows each check rejecting its bad inputs,
-was last run on the R23 views.
+report. `doc/integration.rst` explains how to read them. On run R29 every read-back
+check passes, and so does `make handoff-cases`, which shows each check rejecting its bad
+inputs (also on the R25 views).
 
-Release 1.0 is not made: the block does not sign off, and a release needs a clean
-checkout's `make signoff` that matches this README.
+Release 1.0 is not made: a release needs a clean checkout's `make signoff` that matches
+this README, and none has yet run to the end with the current flow (run R28 below).
 
 ## Layout of the repository
 
@@ -108,7 +113,7 @@ Verilator, KLayout, Icarus Verilog, Python 3 and the sky130A kit in `$PDK_ROOT`
 | --- | --- |
 | `bash .ci/run` | the test command (about 55 minutes here): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the routing-DEF cases; the flow through placement; sign-off's early run on the placed database; the floorplan and scan check |
 | `make signoff` | the whole flow from the committed files to GDS, `signoff run` with `--record`, then the project's own checks below; outside CI |
-| `make synth floorplan pdn place cts clock-route grt route eco final gds spef` | the flow, stage by stage, into `build/flow/` (`eco` runs the three ECO rounds; `ROUTE_END_ITER=` bounds the detailed router's rounds) |
+| `make synth floorplan pdn place cts clock-route grt route eco final gds spef` | the flow, stage by stage, into `build/flow/` (`eco` runs the three repair ECO rounds and the split round; `ROUTE_END_ITER=` bounds the detailed router's rounds) |
 | `make handoff`, `make handoff-check`, `make handoff-cases` | the hand-off views and their read-back; each read-back check on its bad input |
 | `make manufacturability clock-skew clock-slew utilization ir-drop` | the project's layout checks on `build/flow/6_final.odb` (`CHECK_DB=` for another, `CHECK_SPEF=` for extracted wires) |
 | `make picture`, `make routed-picture` | the placed picture (`PICTURE_STAGE=`), and met1 to met4 of the GDS |
