@@ -190,7 +190,7 @@ that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
        were over 0.75 ns at ss in run R25; the split ECO round puts repeaters along
        those routes (plan, Clock tree).
      - Slack and electrical at global routing and sign-off; sign-off's electrical check
-       on run R29 (no pin over).
+       on runs R29 and R28 (no pin over).
    * - F4
      - The read ports are not on one edge: addr1[7:8] sit on the port 0 edge, addr1[2:6]
        320 to 349 um along the channel edge and csb1 20.6 um from the read corner, so
@@ -217,7 +217,7 @@ that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
        60; a 38.5 um top margin, not 40; a 120.52 um input strip, not 118.
      - low
      - Corrected in the plan.
-     - --
+     - -- (a correction of the text; no test reads it)
    * - F8
      - On the horizontal edges, the turn leaves met3 pins whose only met4 track is a
        reserved one: csb1 and addr0[5] of every macro (for u_bgcov0, csb1 spans x
@@ -226,9 +226,11 @@ that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
        these pins on a reserved track.
      - medium
      - The reserved tracks are met4 obstructions outside the macros, so the router must
-       reach these pins on met2 or met3. Open: the routed database's violations at
-       these pins and the manufacturability report show whether it does.
-     - Detailed routing and ``make manufacturability`` on the next routed database.
+       reach these pins on met2 or met3. The routed databases of runs R25, R29 and R28
+       reach them so: the detailed router ends with no violation and the
+       manufacturability report finds no signal metal on a reserved track.
+     - Detailed routing and ``make manufacturability`` on run R28 (0 violations,
+       0 exceptions).
    * - F9
      - The claim that no cell meets the macro view's 0.04 ns transition limit on its
        address and mask pins is too strong: a clkinv_16 next to the pin reaches about
@@ -236,7 +238,8 @@ that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
      - low
      - The limit is met by no cell that repair would place for 198 pins; the plan says
        so, and the pins stay under the SDC's transition limit as listed for sign-off.
-     - --
+     - Sign-off's electrical check, which holds the 198 listed macro pins to the SDC's
+       limits (run R28).
    * - F10
      - u_chan2's write port faces the strip by the notch, so its channel writes come
        through the 53.9 um top margin and back down that strip (about 2.3 mm of wire,

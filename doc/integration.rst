@@ -4,7 +4,8 @@ Mersey-NSD integration notes
 These notes are for the chip team that places ``mersey_nsd`` beside the analog front
 end. The ports and registers are specified in ``doc/interface.rst``, and the plan
 (``doc/plan.rst``) gives the floorplan and clocking. Every figure below comes from the
-routed database of run R29 (commit f2fd43f) and its hand-off views.
+routed database of run R28, the clean checkout's run of release 1.0 (commit f2fd43f),
+and its hand-off views, which equal those of run R29.
 
 Outline and pins
 ----------------
@@ -116,7 +117,7 @@ The block's own drop analysis (``make ir-drop``) feeds its grid where the chip's
 crosses the met4 straps. It takes the chip's met5 to be laid as the sky130hd platform
 lays its own: horizontal straps 1.6 um wide, 27.2 um apart per net, VDD 13.6 um above
 the block's bottom edge and VSS half a pitch above it, with a via4 at every crossing of
-a strap of the same net. On run R29 the worst drop was 0.48 mV (0.027%) on VDD and 0.57 mV
+a strap of the same net. On run R28 the worst drop was 0.48 mV (0.027%) on VDD and 0.57 mV
 (0.032%) on VSS, with 90.0 mW in the block's grid. With met5 ten times sparser (272 um, run R07) the
 drop was 1.76 mV and 1.29 mV, so the figure hardly depends on the chip's pitch.
 
@@ -173,13 +174,10 @@ pins on the tree.
 What stays open
 ---------------
 
-The block is not signed off: its figures come from run R29, whose database was built in
-stages across several runs, and no clean checkout has yet run ``make signoff`` to the
-end with the current flow. ``signoff/pending`` lists what is open with its reason; in
-R29 only its 'tool:' rows stay open. For the chip, these matter:
+Sign-off's verdict on release 1.0 (run R28) is SIGNOFF OPEN: ``signoff/pending`` lists
+what stays open with its reason, and only its 'tool:' rows of the SRAM supplies remain.
+For the chip:
 
 * Sign-off's grid, macro-supply, IR-drop and LVS-open checks judge the block alone,
   where each SRAM ring is a separate piece until the chip's met5 lands on its bars. The
   chip's own checks must show every ring joined.
-* Until a clean checkout's run matches these figures, the views are those of R29 and may
-  change with that run.

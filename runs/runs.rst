@@ -59,6 +59,7 @@ R27    ECO split   aeb25ed          +0.066     0.000       --         --        
 R27    sign-off    aeb25ed          +0.066     0.000       +0.057     0         0      1.01        --
 R29    ECO split   aeb25ed          --         --          --         --        0      --          --
 R29    sign-off    aeb25ed          +0.064     0.000       +0.057     0         0      1.01        --
+R28    sign-off    aeb25ed          +0.064     0.000       +0.057     0         0      1.01        --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -122,9 +123,14 @@ round (5_7) with the scripts of commits c8c6cb9 and f2fd43f, then ``make signoff
 was signed off again with ``--record`` on the pending list of commit 3ceb9c3. The R27
 ECO row is the project's own reading of its routed output (flow SDC, max extraction),
 before sign-off; the split round repairs no timing, so it reports no slack of its own.
-R28 is a clean clone of commit f2fd43f with an empty home and build folder and ``make
-signoff``, started at 21:51 UTC. Its synthesized netlist, placement and clock-tree
-database equal R25's byte for byte (md5), and so does the database of its trunk stage; its state at the stop is in the closing note of this series.
+R28 is the run of release 1.0: a clean clone of commit f2fd43f with an empty home and
+build folder and ``make signoff``, started at 21:51 UTC, with ``make handoff`` in the same
+clone beside its sign-off step; at 00:30 UTC the clone was fast-forwarded to commit
+a666273, which changes no flow input, so that sign-off read the current pending list. Every database equals the one of
+R25 or R29 that it repeats, byte for byte, and its sign-off figures equal R29's; its
+verdict is SIGNOFF OPEN with only the 'tool:' rows open. The CI flow from a clean clone
+of commit a666273 with an empty home folder passed all eight checks in 67 minutes,
+beside R28 at the lowest priority.
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
@@ -136,11 +142,12 @@ Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r18_pin_access_trials.rst``, ``r19_routed_clean.rst``, ``r20_llr_floorplan_trial.rst``,
 ``r21_eco_trial.rst``, ``r22_tree_without_mixed_nets.rst`` (R22 and R23),
 ``r24_trunk_diodes_and_eco_repairs.rst`` (R24 and R25), ``r27_split_round.rst`` (R27
-and R29). Pictures:
+and R29), ``r28_clean_checkout.rst`` (R28, release 1.0). Pictures:
 ``r03_placed.png`` (R03a), ``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to
 met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
 ``r19_placed.png`` and ``r19_routed.png`` (R19), ``r23_routed.png`` and
 ``r23_routed_small.png`` (R23), ``r24_routed.png`` and ``r24_routed_small.png``
 (R24), ``r25_routed.png`` and ``r25_routed_small.png`` (R25), ``r29_routed.png`` and
-``r29_routed_small.png`` (R29). ``signoff.csv`` is generated: ``signoff run --record``
-wrote it in run R29's second sign-off run.
+``r29_routed_small.png`` (R29, the same GDS as R28's but for its dates).
+``signoff.csv`` is generated: ``signoff run --record`` wrote it in run R29's second
+sign-off run, and R28's wrote the same.

@@ -8,47 +8,48 @@ the noise covariance of that state, factors the whitened 2x2 channel and sends f
 sky130hd at 80 MHz, with nine sky130_sram_2kbyte_1rw1r_32x512_8 macros, on an L-shaped
 outline that leaves its northeast corner to the analog front end.
 
-![Routed mersey_nsd, run R29: met1 to met4 of the final GDS](runs/r29_routed_small.png)
+![Routed mersey_nsd, run R28: met1 to met4 of the final GDS](runs/r29_routed_small.png)
 
-The block is **not signed off**: no clean checkout has yet run `make signoff` to the
-end with the current flow. The figures below come from run R29: the database of run
-R25's third ECO round (the R23 clock-tree database, placement as in run R19, then the
-trunk stage, routing and three ECO rounds with the scripts of commits 4998beb and
-bb97fc9), then the split ECO round, the final stage and `make signoff` with the scripts
-of commit f2fd43f, and `signoff run --record` again with the pending list of commit
-3ceb9c3. Sign-off's verdict there is **SIGNOFF OPEN**, with 25 checks passed, and the only open
-rows are the 'tool:' rows of the SRAM supplies, listed under Open items below. Setup and hold,
-slew, capacitance, antennas, routing, DRC, LVS shorts, the clocks, the gate-level bench,
-equivalence and rtl pass, and so do the project's own checks. Run R28, a clean clone of
-commit f2fd43f with an empty home and build folder running `make signoff`, rebuilt the
-synthesized netlist, the placement, the clock tree and the trunk stage byte for byte
-as R25 had them; it had not reached sign-off when these figures were written (see
-`runs/runs.rst`).
+Release 1.0 is built and checked by run R28: `make signoff` in a clean clone of
+commit f2fd43f, with an empty build folder and an empty home folder, from the committed
+files to GDS, `signoff run --record` and the project's own checks, with `make handoff`
+beside its sign-off step.
+Before its sign-off step the clone was moved on to commit a666273, which changes only
+the pending list, the docs and the run records, so that sign-off read the current
+pending list (`runs/r28_clean_checkout.rst`). Sign-off's verdict is **SIGNOFF OPEN**,
+with 25 checks passed. The block is not signed off in sign-off's sense: only SIGNOFF
+PASS is, and the open rows are the 'tool:' rows of the SRAM supplies, listed under Open
+items below, which fail because the rings join the grid only through the chip's met5.
+Setup and hold, slew, capacitance, antennas, routing, DRC, LVS shorts, the clocks, the
+gate-level bench, equivalence and rtl pass, and so do the project's own checks and the
+hand-off read-back. Every database of R28 equals, byte for byte, the one of the runs
+that it repeats (R25 up to the third ECO round, R29 from the split round on), so the
+figures below are R28's and R29's alike; the picture is R29's, of the same GDS.
 
 ## Targets and results
 
-| Target | Specification | Result (run R29 unless named) | Run, commit |
+| Target | Specification | Result (run R28 unless named) | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 12.5 ns at ss_100C_1v60, 0.38 ns setup uncertainty | sign-off: setup +0.064 ns, every endpoint in both modes at all three corners | R29, f2fd43f |
-| Hold | 50 ps uncertainty | sign-off: +0.057 ns, every endpoint in both modes at all three corners | R29, f2fd43f |
-| Throughput | one carrier every 6 cycles | bench_carrier_cycles 6 (sign-off's bench) | R29, f2fd43f |
-| Last carrier to first covariance read | at most 9 cycles | 8 cycles in all six slot phases (`make latency`) | R29, f2fd43f |
-| Cells | about 38,000 (planned 120,000 after synthesis) | 121,608 synthesized, 117,907 logic cells; sign-off's size check passes | R29, f2fd43f |
-| Starting and final utilization | 45% starting | 44.8% of the 7.35 mm2 L core from the synthesized area; 48.6% final (cells and macros) | R29 (`make utilization`) |
-| Core clock skew | 0.6 ns | sign-off's clocks check passes; own check over 9,810 register and 18 macro clock pins, platform extraction model: 0.580 ns at ss, 0.359 ns at tt, 0.259 ns at ff (R25: 0.573 ns at ss) | R29 (`make clock-skew`) |
-| Clock slew | the SDC's 0.75 ns | sign-off's clocks check passes; 0.603 ns worst at ss over 16,095 clock network pins (`make clock-slew`) | R29 |
-| Signal slew and capacitance | Liberty and SDC limits | no pin over either limit at any corner (R25: 38 pins over 0.75 ns at ss) | R29, f2fd43f |
-| Global routing overflow | none before detailed routing | none at the first route, none after repair | R24, 4998beb |
-| Detailed routing | no violation | sign-off's routing check and the DRC deck pass; LVS finds no short | R29, f2fd43f |
-| Antennas | no net over the kit's ratios | no net over (R25: 3, R24: 4, R23: 84) | R29, f2fd43f |
-| Static IR drop | 3% per rail | own analysis, chip's met5 at the platform's pitch, SRAMs fed by the chip: 0.027% on VDD, 0.032% on VSS; sign-off's check is a 'tool:' row | R29 (`make ir-drop`) |
-| Power | -- | 202.0 mW on the workload (SRAMs as Liberty states them) | R29, f2fd43f |
-| Manufacturability rules | zero exceptions on the routed database | 0 exceptions: 759 clock trunks on met3 and met4 outside their via stacks (2,212 trunk pins, the 84 trunk diodes among them), padding of 15,407 cells, 821 reserved met4 tracks | R29 (`make manufacturability`) |
-| Scan chains | eight, shift through every chain | all eight pass in Verilator and Icarus on the routed netlist | R29 (`make scan-shift`) |
-| Four-state reset | no control output unknown | passes on the synthesized netlist, 739 clk edges after the release | R29 (`make four-state`) |
-| Bench coverage | 90% lines and branches | 99.64% lines, 98.99% branches (sign-off's coverage) | R29, f2fd43f |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control (sign-off's mutants); the three survivors argued in doc/plan.rst | R29, f2fd43f |
-| Gate-level simulation, equivalence | bench on both netlists; final equal to synthesized | gatesim 22 of 22; equiv 6 of 6 | R29, f2fd43f |
+| Core clock | 12.5 ns at ss_100C_1v60, 0.38 ns setup uncertainty | sign-off: setup +0.064 ns, every endpoint in both modes at all three corners | R28, f2fd43f |
+| Hold | 50 ps uncertainty | sign-off: +0.057 ns, every endpoint in both modes at all three corners | R28, f2fd43f |
+| Throughput | one carrier every 6 cycles | bench_carrier_cycles 6 (sign-off's bench) | R28, f2fd43f |
+| Last carrier to first covariance read | at most 9 cycles | 8 cycles in all six slot phases (`make latency`) | R28, f2fd43f |
+| Cells | about 38,000 (planned 120,000 after synthesis) | 121,608 synthesized, 117,907 logic cells; sign-off's size check passes | R28, f2fd43f |
+| Starting and final utilization | 45% starting | 44.8% of the 7.35 mm2 L core from the synthesized area; 48.6% final (cells and macros) | R28 (`make utilization`) |
+| Core clock skew | 0.6 ns | sign-off's clocks check passes; own check over 9,810 register and 18 macro clock pins, platform extraction model: 0.580 ns at ss, 0.359 ns at tt, 0.259 ns at ff (R25: 0.573 ns at ss) | R28 (`make clock-skew`) |
+| Clock slew | the SDC's 0.75 ns | sign-off's clocks check passes; 0.603 ns worst at ss over 16,095 clock network pins (`make clock-slew`) | R28 |
+| Signal slew and capacitance | Liberty and SDC limits | no pin over either limit at any corner (R25: 38 pins over 0.75 ns at ss) | R28, f2fd43f |
+| Global routing overflow | none before detailed routing | none at the first route, none after repair (met1 to met4 at 35, 38, 20 and 24%) | R28, f2fd43f |
+| Detailed routing | no violation | sign-off's routing check and the DRC deck pass; LVS finds no short | R28, f2fd43f |
+| Antennas | no net over the kit's ratios | no net over (R25: 3, R24: 4, R23: 84) | R28, f2fd43f |
+| Static IR drop | 3% per rail | own analysis, chip's met5 at the platform's pitch, SRAMs fed by the chip: 0.027% on VDD, 0.032% on VSS; sign-off's check is a 'tool:' row | R28 (`make ir-drop`) |
+| Power | -- | 202.0 mW on the workload (SRAMs as Liberty states them) | R28, f2fd43f |
+| Manufacturability rules | zero exceptions on the routed database | 0 exceptions: 759 clock trunks on met3 and met4 outside their via stacks (2,212 trunk pins, the 84 trunk diodes among them), padding of 15,407 cells, 821 reserved met4 tracks | R28 (`make manufacturability`) |
+| Scan chains | eight, shift through every chain | all eight pass in Verilator and Icarus on the routed netlist | R28 (`make scan-shift`) |
+| Four-state reset | no control output unknown | passes on the synthesized netlist, 739 clk edges after the release | R28 (`make four-state`) |
+| Bench coverage | 90% lines and branches | 99.64% lines, 98.99% branches (sign-off's coverage) | R28, f2fd43f |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control (sign-off's mutants); the three survivors argued in doc/plan.rst | R28, f2fd43f |
+| Gate-level simulation, equivalence | bench on both netlists; final equal to synthesized | gatesim 22 of 22; equiv 6 of 6 | R28, f2fd43f |
 
 ## Open items
 
@@ -60,12 +61,14 @@ These are the rows of `signoff/pending`, with the reason that each is open.
 | macros supply | 18 faults, one per ring and net | tool: as grid, each ring reaches the grid only through the chip's met5 |
 | ir drop | no figure: VDD and VSS are in 10 pieces | tool: the drop is computed only on a supply in one piece; `make ir-drop` stands in (0.027% and 0.032% against 3%) |
 | lvs opens | VDD and VSS each in 10 pieces | tool: as grid, until the chip's met5 joins the rings |
-The 'tool:' rows were run again with signoff 1.6d, as a notice asked: on the R25
-database alone (`--only grid,macros,ir,lvs`) and in R29's full run. Each fails as
-before, only because the rings reach the grid through the chip's met5. The antenna and slew rows are
-gone: with the split ECO round, sign-off found no antenna net and no slew pin (R29).
 
-The project's own checks that stand in for or add to sign-off, on run R29: `make
+The 'tool:' rows were run again with signoff 1.6d, as a notice asked: on the R25
+database alone (`--only grid,macros,ir,lvs`) and in the full runs R27, R29 and R28.
+Each fails as before, only because the rings reach the grid through the chip's met5.
+The antenna and slew rows are gone: with the split ECO round, sign-off found no antenna
+net and no slew pin (R29, R28).
+
+The project's own checks that stand in for or add to sign-off, on run R28: `make
 clock-skew` passes (0.580 ns at ss against 0.6, with the platform's single nominal
 extraction model); `make clock-slew` passes (0.603 ns at worst); `make
 manufacturability` passes with 0 exceptions; `make ir-drop` passes (0.027% on VDD,
@@ -78,12 +81,30 @@ from the routed database, and reads each one back: the GDS, the LEF abstract wit
 outline, pins, supply ports and obstructions, Liberty models at ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95, the netlist with and without supply pins, one SPEF per
 extraction corner, one stand-alone SDC per mode, the pin order and the manufacturability
-report. `doc/integration.rst` explains how to read them. On run R29 every read-back
-check passes, and so does `make handoff-cases`, which shows each check rejecting its bad
-inputs (also on the R25 views).
+report. `doc/integration.rst` explains how to read them. On run R28 every read-back
+check passes, every view equals R29's (the GDS and SPEF but for their dates), and `make
+handoff-cases` shows each check rejecting its bad inputs.
 
-Release 1.0 is not made: a release needs a clean checkout's `make signoff` that matches
-this README, and none has yet run to the end with the current flow (run R28 below).
+## Release 1.0
+
+Release 1.0 is the design and flow of commit f2fd43f with the pending list of commit
+a666273, built and checked by run R28 (above), with sign-off's verdict SIGNOFF OPEN.
+It contains the RTL, the constraints, the flow and the project's own checks, and the
+hand-off views that `make handoff` builds from the routed database into
+`build/handoff/`: the GDS, the LEF abstract, Liberty models at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, the netlists without and with supply pins, SPEF at the
+min, nom and max extraction corners, the func and shift SDC, the pin order and the
+manufacturability report. No built view is committed.
+
+To rebuild it: clone the repository at commit a666273 (or a later commit that changes
+no flow input), keep `build/` empty, and run `make signoff`, then `make handoff`. Here,
+at the pinned thread counts (the flow 8, the detailed router 10, sign-off 8), `make
+signoff` took 4 hours 33 minutes and `make handoff` 9 minutes, and R28 rebuilt every
+database of the earlier runs byte for byte.
+
+Open in 1.0: the 'tool:' rows of the SRAM supplies (Open items), for which the chip's
+own checks must show every ring joined by its met5. `signoff run --release` was not
+run, since its bars allow nothing open.
 
 ## Layout of the repository
 
