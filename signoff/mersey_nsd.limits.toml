@@ -106,9 +106,11 @@ figure = "bench_carrier_cycles"
 max = 6.0
 
 # Outline fixed at RTL freeze: the 3020 um square that holds the L (notch from
-# x = 1812 um, y = 1661 um, 9,120,400 um2), which puts cells and macros at 45% of the L
-# core. The figure counts the bounding box; the L itself is checked by the project's own
+# x = 1812 um, y = 1661 um, 9,120,400 um2), which put cells and macros at 45% of the L
+# core. The outline is the released one and stays as it is when the cell area changes.
+# The figure counts the bounding box; the L itself is checked by the project's own
 # script.
 [[goal]]
 figure = "die_area_um2"
+min = 9120000
 max = 9121000
