@@ -41,24 +41,18 @@ puts [format "synthesized area: cells %.0f um2, macros %.0f um2" $cell_area $mac
 
 # Outline
 # The die is a square with its northeast notch cut out (40% of the width, 45% of the
-# height). The core is the L inset by the margins, and (cells + macros) fill 45% of it,
-# so for a side S the core area is (S - 2m)^2 - 0.18 S^2. With the planned 0.5 mm2 of
-# cells and 2.56 mm2 of macros that is a side of about 2.9 mm. FLOORPLAN_SIDE (um)
-# fixes the side at RTL freeze.
-set utilization 0.45
+# height). The core is the L inset by the margins. Release 1.0 sized the side so that
+# its (cells + macros) filled 45% of the L core; the side is now fixed, so that the
+# notch, the macros and the pins stay where 1.0 put them whatever the netlist's area.
+# FLOORPLAN_SIDE (um) must be set (flow/flow.mk).
 set notch_width 0.40
 set notch_height 0.45
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-if {[info exists ::env(FLOORPLAN_SIDE)] && $::env(FLOORPLAN_SIDE) ne ""} {
-  set side $::env(FLOORPLAN_SIDE)
-} else {
-  set core_target [expr {($cell_area + $macro_area) / $utilization}]
-  set margin [expr {($margin_x + $margin_y) / 2}]
-  set l_share [expr {1.0 - $notch_width * $notch_height}]
-  set side [expr {(4 * $margin + sqrt(16 * $margin ** 2 - 4 * $l_share * (4 * $margin ** 2 - $core_target))) / (2 * $l_share)}]
-  set side [expr {10 * ceil($side / 10)}]
+if {![info exists ::env(FLOORPLAN_SIDE)] || ![string is double -strict $::env(FLOORPLAN_SIDE)]} {
+  error "FLOORPLAN_SIDE is not set: the outline is fixed at release 1.0's side (flow/flow.mk)"
 }
+set side $::env(FLOORPLAN_SIDE)
 set notch_x [expr {(1.0 - $notch_width) * $side}]
 set notch_y [expr {(1.0 - $notch_height) * $side}]
 

@@ -31,8 +31,10 @@ ORFS_RESULTS = $(ORFS_WORK)/results/sky130hd/mersey_nsd/base
 
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-# An empty side lets the floorplan size the outline from the synthesized area.
-FLOORPLAN_SIDE ?=
+# Side of the die's bounding box in um. Release 1.0 fixed the outline at 3020 um, and
+# every later netlist keeps it (and with it the notch, the macros and the pins); the
+# floorplan stops when the side is not set.
+FLOORPLAN_SIDE ?= 3020
 
 export PROJECT_ROOT FLOW_BUILD FLOORPLAN_SIDE PDK_ROOT FLOW_HOME FLOW_THREADS SRAM SRAM_LEF SRAM_FLOW_LEF SRAM_LIB ROUTE_END_ITER
 
@@ -219,6 +221,12 @@ flow-check-cases:
 	! CHECK_DB=$(FLOW_BUILD)/cases/rotated_macro.odb $(STAGE) -log $(FLOW_BUILD)/logs/check_rotated_macro.log \
 	  scripts/check_floorplan.tcl
 	grep -q "FAIL macro orientation" $(FLOW_BUILD)/logs/check_rotated_macro.log
+	$(STAGE) -log $(FLOW_BUILD)/logs/case_moved_macro.log tests/cases/moved_macro.tcl
+	! CHECK_DB=$(FLOW_BUILD)/cases/moved_macro.odb $(STAGE) -log $(FLOW_BUILD)/logs/check_moved_macro.log \
+	  scripts/check_floorplan.tcl
+	grep -q "FAIL released floorplan" $(FLOW_BUILD)/logs/check_moved_macro.log
+	grep -q "macro u_chan1.u_mem at 130750 2278250 R270, released 130750 2271350 R270" \
+	  $(FLOW_BUILD)/logs/check_moved_macro.log
 	for case in unmatched_port missing_clock; do \
 	  if CHECK_SDC=tests/cases/$$case.sdc $(STAGE) -log $(FLOW_BUILD)/logs/check_$$case.log \
 	    flow/check_constraints.tcl; then echo "$$case passed the constraint check"; exit 1; fi; \

@@ -96,6 +96,62 @@ foreach net [$block getNets] {
 verdict "L outline and empty notch" $problems [format "(die %.2f x %.2f um, notch from %.2f, %.2f)" \
   [um $width] [um $height] [um $notch_x] [um $notch_y]]
 
+# Released floorplan
+# The outline and the nine macros stay where release 1.0 put them, whatever the
+# netlist's area: the die polygon and each macro's origin and orientation must equal
+# the released table (scripts/reference/floorplan_1.0.tsv, written by
+# scripts/write_floorplan_reference.tcl). RELEASED_FLOORPLAN names another table.
+set table scripts/reference/floorplan_1.0.tsv
+if {[info exists ::env(RELEASED_FLOORPLAN)] && $::env(RELEASED_FLOORPLAN) ne ""} {
+  set table $::env(RELEASED_FLOORPLAN)
+}
+set problems {}
+set released_die ""
+set released_macros {}
+set fh [open $table]
+while {[gets $fh line] >= 0} {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line \t]
+  switch -- [lindex $fields 0] {
+    dbu {
+      if {[lindex $fields 1] != $dbu} { lappend problems "table in [lindex $fields 1] units a micron, database in $dbu" }
+    }
+    die { set released_die [lindex $fields 1] }
+    macro { dict set released_macros [lindex $fields 1] [lrange $fields 2 4] }
+    default { lappend problems "unread line in $table: $line" }
+  }
+}
+close $fh
+set die_points {}
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  lappend die_points "[$point getX],[$point getY]"
+}
+if {$released_die eq ""} {
+  lappend problems "no die line in $table"
+} elseif {$die_points ne $released_die} {
+  lappend problems "die polygon $die_points, released $released_die"
+}
+if {[dict size $released_macros] != 9} { lappend problems "$table lists [dict size $released_macros] macros, not 9" }
+set seen {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  lappend seen $name
+  if {![dict exists $released_macros $name]} {
+    lappend problems "macro $name is not in the released floorplan"
+    continue
+  }
+  set placed [list {*}[$inst getLocation] [$inst getOrient]]
+  if {$placed ne [dict get $released_macros $name]} {
+    lappend problems "macro $name at $placed, released [dict get $released_macros $name]"
+  }
+}
+foreach name [dict keys $released_macros] {
+  if {$name ni $seen} { lappend problems "released macro $name is missing" }
+}
+verdict "released floorplan" $problems "(die polygon and [llength $seen] macro origins equal $table)"
+
 # Pin sides
 set west_ports {fft_* chan_* clk rst_n}
 set problems {}
