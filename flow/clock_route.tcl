@@ -84,24 +84,7 @@ check_trunk_routes $trunks $drc_report
 # trunks that got a diode are routed again, incrementally: with every trunk routed
 # again, the new routes broke the rule elsewhere, and 54, 13, 8 and 5 pins were over the
 # ratio in four rounds. The stage stops if a trunk still breaks the rule after five.
-proc antenna_pins {report} {
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set pins {}
-  foreach entry [lrange [split [string map [list "\nNet: " \x01] "\n$text"] \x01] 1 end] {
-    set net [lindex [split $entry \n] 0]
-    set pin ""
-    foreach line [split $entry \n] {
-      if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} { set pin $name }
-      if {[string match "*VIOLATED*" $line]} {
-        if {$pin eq ""} { error "$report: a violation of net $net before any pin" }
-        dict set pins $pin $net
-      }
-    }
-  }
-  return $pins
-}
+source flow/antenna_report.tcl
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set trunk_diodes 0
 for {set round 1} {1} {incr round} {

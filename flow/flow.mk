@@ -98,11 +98,11 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_tree.
 
 # Clock trunks routed and held ahead of the signals, from the nets named in
 # clock_trunk_nets.txt when that file exists
-$(FLOW_BUILD)/5_clock_route.odb: $(FLOW_BUILD)/5_cts.odb flow/clock_route.tcl flow/clock_trunk.tcl flow/setup.tcl \
+$(FLOW_BUILD)/5_clock_route.odb: $(FLOW_BUILD)/5_cts.odb flow/clock_route.tcl flow/antenna_report.tcl flow/clock_trunk.tcl flow/setup.tcl \
   $(wildcard $(FLOW_BUILD)/clock_trunk_nets.txt)
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_clock_route.log flow/clock_route.tcl
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_clock_route.odb flow/grt.tcl flow/functional_eco.tcl flow/clock_trunk.tcl flow/padding.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_clock_route.odb flow/grt.tcl flow/clock_trunk.tcl flow/padding.tcl $(CONSTRAINTS)
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_1_grt.log flow/grt.tcl
 
 # Detailed routing runs in a session read from a DEF with the clock trunks held as

@@ -9,10 +9,6 @@ set_flow_dont_use
 source $platform/setRC.tcl
 set_busy_cell_padding
 
-# Functional patches, then legal placement for any cell they resized
-source flow/functional_eco.tcl
-if {$functional_patches} { detailed_placement }
-
 # SRAM antenna gate area
 # The SRAM's LEF gives its inputs no gate area, so antenna repair would pass nets that
 # break the rule in the GDS. Every input pin gets 0.06 um2, as in the run-time LEF copy
