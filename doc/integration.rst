@@ -164,6 +164,16 @@ Manufacturability        manufacturability.rpt           the three product rules
                                                          database
 =======================  ==============================  ===========================================
 
+The geometry of every later release is compared with release 1.0's: ``make
+handoff-compare``, part of ``make handoff-check``, reduces the LEF abstract and pin order
+with ``scripts/compare_handoff.py`` and compares them with
+``scripts/reference/handoff_1.0.tsv``, which ``make handoff-reference`` wrote from run
+R28's database. The table holds the L outline, every signal pin's side, layer, position
+and order, the VDD and VSS straps and the 36 SRAM ring bars, and the area that the
+obstructions leave open on each layer, with the 821 reserved met4 tracks; any
+difference fails the check, so a release that passes drops into the chip in place of
+1.0.
+
 The Liberty arcs carry no on-chip variation derate and no clock uncertainty, and they
 were written from the func SDC without its driving cells, so a port's arc does not
 include the driver that the chip puts there. The SRAM has a typical view only, so at

@@ -14,7 +14,8 @@ CHECK_STA = $(STA) -no_init -no_splash -exit
 HANDOFF_DB = $(FLOW_BUILD)/6_final.odb
 
 .PHONY: handoff handoff-check handoff-cases handoff-lef handoff-pins handoff-lef-check handoff-lef-cases \
-  handoff-views handoff-sdc-check handoff-sdc-cases handoff-lib-check handoff-lib-cases
+  handoff-views handoff-sdc-check handoff-sdc-cases handoff-lib-check handoff-lib-cases \
+  handoff-reference handoff-compare handoff-compare-cases
 
 # Every view, then every read-back check
 # The manufacturability report comes last: it fails while any exception stands.
@@ -22,9 +23,9 @@ handoff: handoff-lef handoff-pins handoff-views $(HANDOFF)/mersey_nsd.gds
 	$(MAKE) handoff-check
 	$(MAKE) $(HANDOFF)/manufacturability.rpt
 
-handoff-check: handoff-lef-check handoff-sdc-check handoff-lib-check
+handoff-check: handoff-lef-check handoff-compare handoff-sdc-check handoff-lib-check
 
-handoff-cases: handoff-lef-cases handoff-sdc-cases handoff-lib-cases
+handoff-cases: handoff-lef-cases handoff-compare-cases handoff-sdc-cases handoff-lib-cases
 
 # GDS and the manufacturability report, as the flow and make manufacturability wrote them
 $(HANDOFF)/mersey_nsd.gds: $(FLOW_BUILD)/6_final.gds
@@ -84,6 +85,64 @@ handoff-lef-cases: $(HANDOFF_TECH)
 	  echo "$$case rejected: $$(grep -m 1 "^FAIL" $$log)"; \
 	done
 	echo "handoff-lef-cases: every bad copy rejected as expected"
+
+# Geometry against release 1.0
+# Every release must drop into the chip in place of 1.0, so its LEF abstract and pin
+# order are reduced to the rows of the committed reference table and compared with it
+# (scripts/compare_handoff.py): outline, pins, supply straps and ring bars, and the
+# obstructions with the reserved met4 tracks they leave open.
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_REFERENCE ?= scripts/reference/handoff_$(HANDOFF_RELEASE).tsv
+HANDOFF_COMPARE = python3 scripts/compare_handoff.py $(HANDOFF_REFERENCE)
+
+handoff-compare:
+	mkdir -p $(HANDOFF_DIR)
+	set -o pipefail; $(HANDOFF_COMPARE) $(HANDOFF_LEF) $(HANDOFF_PINS) | tee $(HANDOFF_DIR)/handoff_compare.log
+
+# The reference table, written from a release's routed database by the project's own
+# writers into $(HANDOFF)/reference, never beside the database. The database, run and
+# commit must be given; with RELEASE_HANDOFF, the folder of that release's hand-off
+# views, the table is written only if their LEF and pin table reduce to the same rows.
+#   make handoff-reference RELEASE_DB=<run>/flow/6_final.odb RELEASE_RUN=R28 \
+#     RELEASE_COMMIT=a666273 RELEASE_HANDOFF=<run>/handoff
+RELEASE_DB ?=
+RELEASE_RUN ?=
+RELEASE_COMMIT ?=
+RELEASE_HANDOFF ?=
+
+handoff-reference:
+	@test -n "$(RELEASE_DB)" -a -n "$(RELEASE_RUN)" -a -n "$(RELEASE_COMMIT)" \
+	  || { echo "handoff-reference: give RELEASE_DB, RELEASE_RUN and RELEASE_COMMIT"; exit 1; }
+	python3 scripts/write_handoff_reference.py --db $(RELEASE_DB) --run $(RELEASE_RUN) --commit $(RELEASE_COMMIT) \
+	  --release $(HANDOFF_RELEASE) --build $(HANDOFF)/reference --table $(HANDOFF_REFERENCE) \
+	  --threads $(HANDOFF_THREADS) --openroad $(OPENROAD) \
+	  $(if $(RELEASE_HANDOFF),--check-lef $(RELEASE_HANDOFF)/mersey_nsd.lef --check-pins $(RELEASE_HANDOFF)/mersey_nsd_pins.tsv)
+
+# Each bad copy of the LEF or pin table must fail the comparison on exactly the
+# comparisons of the FAIL lines in its .expect file, and every line there must be part
+# of the log. tests/cases/handoff_compare/bad_copy.py makes its own cases and hands the
+# others to tests/cases/handoff_lef/bad_handoff.py.
+HANDOFF_COMPARE_CASES = moved_pin dropped_pin swapped_order dropped_bar reserved_track obstruction_gap \
+  notch_obstruction met5_shape moved_notch truncated unread_line missing_pins
+HANDOFF_COMPARE_DIR = $(HANDOFF_CASES)/compare
+
+handoff-compare-cases:
+	mkdir -p $(HANDOFF_COMPARE_DIR)
+	for case in $(HANDOFF_COMPARE_CASES); do \
+	  expect=tests/cases/handoff_compare/$$case.expect; \
+	  log=$(HANDOFF_COMPARE_DIR)/$$case.log; \
+	  python3 tests/cases/handoff_compare/bad_copy.py $$case $(HANDOFF_LEF) $(HANDOFF_PINS) $(HANDOFF_COMPARE_DIR) || exit 1; \
+	  if $(HANDOFF_COMPARE) $(HANDOFF_COMPARE_DIR)/$$case.lef $(HANDOFF_COMPARE_DIR)/$$case.tsv > $$log 2>&1; then \
+	    echo "$$case passed the comparison"; exit 1; fi; \
+	  grep -q "^HANDOFF COMPARE FAIL$$" $$log || { echo "$$case: no verdict"; tail -n 5 $$log; exit 1; }; \
+	  diff <(grep "^FAIL" $$log | cut -d: -f1) <(grep "^FAIL" $$expect | cut -d: -f1) \
+	    || { echo "$$case: other comparisons failed than expected"; exit 1; }; \
+	  while IFS= read -r line; do \
+	    grep -qF -- "$$line" $$log || { echo "$$case: not in the log: $$line"; exit 1; }; \
+	  done < $$expect; \
+	  echo "$$case rejected: $$(grep "^FAIL" $$log | cut -d: -f1 | paste -sd, | sed 's/,/, /g')"; \
+	done
+	echo "handoff-compare-cases: every bad copy rejected as expected"
 
 # Timing views
 # Timing corners and the extraction corner of each
