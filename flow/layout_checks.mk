@@ -122,5 +122,73 @@ ir-drop-cases:
 	grep "^FAIL [0-9]* instances differ" $(CASES)/ir_place/ir_drop.log
 	echo "ir drop cases fail as expected"
 
+# Unit report: cells, area and power of each unit and each kind of cell, at synthesis
+# (the flow's 1_synth.v) and in the final layout (UNIT_DB, with sign-off's per-instance
+# power), by scripts/unit_report.py. It needs a second synthesis of the RTL with the
+# units kept as modules and each $alu/$macc wrapped in one (scripts/unit_report_synth.tcl
+# through ORFS, in UNIT_BUILD). Tables go to UNIT_BUILD/report; UNIT_RUN names the run
+# in them.
+UNIT_BUILD ?= build/unit_report
+UNIT_DB ?= build/flow/6_final.odb
+UNIT_POWER ?= build/signoff/full/power/instances.tsv
+UNIT_SYNTH ?= $(patsubst %/6_final.odb,%/1_synth.v,$(UNIT_DB))
+UNIT_SIGNOFF ?= $(patsubst %/power/instances.tsv,%/report.json,$(UNIT_POWER))
+UNIT_LIMITS ?= signoff/mersey_nsd.limits.toml
+UNIT_RUN ?= commit $(shell git rev-parse --short HEAD)
+UNIT_REPORT ?= $(UNIT_BUILD)/report
+UNIT_THREADS ?= 4
+UNIT_HIER = $(UNIT_BUILD)/orfs/results/sky130hd/mersey_nsd/base/unit_report_flat.v
+UNIT_SCRIPT = $(OPENROAD) -threads $(UNIT_THREADS) -python -no_splash -exit scripts/unit_report.py
+
+.PHONY: unit-report unit-report-synth unit-report-yosys unit-report-cases
+
+unit-report: $(UNIT_HIER)
+	$(UNIT_SCRIPT) --db $(UNIT_DB) --power $(UNIT_POWER) --synth $(UNIT_SYNTH) --hier $(UNIT_HIER) \
+	  --signoff $(UNIT_SIGNOFF) --limits $(UNIT_LIMITS) --run "$(UNIT_RUN)" --out $(UNIT_REPORT)
+
+$(UNIT_HIER): $(RTL_FILES) flow/config.mk scripts/unit_report_synth.tcl
+	$(MAKE) --no-print-directory unit-report-synth
+
+# The second synthesis, through the flow's own make variables with FLOW_BUILD in UNIT_BUILD
+unit-report-synth:
+	$(MAKE) --no-print-directory FLOW_BUILD=$(UNIT_BUILD) FLOW_THREADS=$(UNIT_THREADS) unit-report-yosys
+
+unit-report-yosys: $(SRAM_LIB)
+	rm -rf $(ORFS_WORK)
+	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) SYNTH_SCRIPT=$(abspath scripts/unit_report_synth.tcl) \
+	  RTL_FILES="$(abspath $(RTL_FILES))" $(ORFS_RESULTS)/1_2_yosys.v
+
+# A power table cut inside its last line, one cut after 700,000 lines, a netlist with a
+# statement that is not Verilog and a missing database must each stop the report with
+# its reason.
+UNIT_CASES = $(UNIT_BUILD)/cases
+
+unit-report-cases: $(UNIT_HIER)
+	mkdir -p $(UNIT_CASES)
+	head -c -40 $(UNIT_POWER) > $(UNIT_CASES)/truncated_instances.tsv
+	if $(UNIT_SCRIPT) --db $(UNIT_DB) --power $(UNIT_CASES)/truncated_instances.tsv --synth $(UNIT_SYNTH) \
+	  --hier $(UNIT_HIER) --signoff $(UNIT_SIGNOFF) --limits $(UNIT_LIMITS) --run case --out $(UNIT_CASES)/truncated \
+	  > $(UNIT_CASES)/truncated.log 2>&1; then echo "the truncated power table passed"; exit 1; fi
+	grep -q "unit report: FAIL .*truncated_instances.tsv:[0-9]*: line not terminated" $(UNIT_CASES)/truncated.log
+	head -n 700000 $(UNIT_POWER) > $(UNIT_CASES)/short_instances.tsv
+	if $(UNIT_SCRIPT) --db $(UNIT_DB) --power $(UNIT_CASES)/short_instances.tsv --synth $(UNIT_SYNTH) \
+	  --hier $(UNIT_HIER) --signoff $(UNIT_SIGNOFF) --limits $(UNIT_LIMITS) --run case --out $(UNIT_CASES)/short \
+	  > $(UNIT_CASES)/short.log 2>&1; then echo "the power table without its last rows passed"; exit 1; fi
+	grep -q "unit report: FAIL .*short_instances.tsv: [0-9]* instances of the database have no power row" \
+	  $(UNIT_CASES)/short.log
+	sed '0,/^  sky130_fd_sc_hd__/s//  sky130_fd_sc_hd__nand2_1 = ;\n&/' $(UNIT_SYNTH) > $(UNIT_CASES)/bad_synth.v
+	if $(UNIT_SCRIPT) --db $(UNIT_DB) --power $(UNIT_POWER) --synth $(UNIT_CASES)/bad_synth.v \
+	  --hier $(UNIT_HIER) --signoff $(UNIT_SIGNOFF) --limits $(UNIT_LIMITS) --run case --out $(UNIT_CASES)/bad_synth \
+	  > $(UNIT_CASES)/bad_synth.log 2>&1; then echo "the bad netlist passed"; exit 1; fi
+	grep -q "unit report: FAIL .*bad_synth.v:[0-9]*: cannot parse" $(UNIT_CASES)/bad_synth.log
+	if $(UNIT_SCRIPT) --db $(UNIT_CASES)/missing.odb --power $(UNIT_POWER) --synth $(UNIT_SYNTH) \
+	  --hier $(UNIT_HIER) --signoff $(UNIT_SIGNOFF) --limits $(UNIT_LIMITS) --run case --out $(UNIT_CASES)/missing \
+	  > $(UNIT_CASES)/missing.log 2>&1; then echo "a missing database passed"; exit 1; fi
+	grep -q "unit report: FAIL cannot read .*missing.odb" $(UNIT_CASES)/missing.log
+	cat $(UNIT_CASES)/truncated.log $(UNIT_CASES)/short.log $(UNIT_CASES)/bad_synth.log $(UNIT_CASES)/missing.log \
+	  | grep "unit report: FAIL"
+	echo "unit report cases fail as expected"
+
 # Leave the including Makefile's first target as its default.
 .DEFAULT_GOAL :=
