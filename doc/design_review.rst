@@ -22,7 +22,8 @@ reading of its own, given the requirements and the clocking sections, which adde
 cases C1 to C7. Its cases that held: a balance at ss holds at tt and ff (0.081, 0.042
 and 0.034 ns between modelled branches, the cells' ff to ss ratios 0.30 to 0.46), the
 enable nets of the gate copies leave 8.6 ns at ss once buffered, hold at the SRAM write
-data and at the capture flops, pclk and its crossings. Each
+data and at the capture flops, pclk and its crossings. Work on release 1.1 added rows V1 to V5, for faults in 1.0's
+flow and hand-off that a smaller netlist would expose. Each
 row gives the failing case, its severity, the fix now in the plan and the test or run
 that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
 
@@ -312,3 +313,45 @@ that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
      - The pin and the root are placed by query from the macro positions; the plan's
        figure is approximate.
      - scripts/check_floorplan (pin sides).
+   * - V1
+     - The floorplan sized the die from the synthesized area at 45%, so a netlist 0.6%
+       smaller than 1.0's gave a 3010 um die and moved the notch, the macro columns and
+       the south pins; below 659,898 um2 of cells it stopped.
+     - high
+     - The side is fixed at 1.0's 3020 um in ``flow/flow.mk`` and the floorplan stops
+       when it is not set. The floorplan check compares the die polygon and the nine
+       macros' origins and orientations with 1.0's (``scripts/reference/floorplan_1.0.tsv``).
+     - ``scripts/check_floorplan.tcl`` in CI; ``make flow-check-cases`` fails a macro
+       moved 6.9 um (``tests/cases/moved_macro.tcl``).
+   * - V2
+     - A mapping kept behind a switch leaves two flows to maintain and lets a rebuild of
+       1.1 come out as 1.0.
+     - medium
+     - The mapping chosen by the trials becomes the flow's only one, in the commit that
+       ends them; 1.0 is rebuilt from its own commits.
+     - The trial record of the mapping and the README's rebuild section.
+   * - V3
+     - 1.0 went from -0.020 ns of setup at placement to -0.373 ns after routing (R19), and
+       its three ECO rounds gained only 0.084 ns net. A smaller netlist that is worse at
+       placement would not close.
+     - high
+     - A mapping goes on only with placed setup at ss of -0.05 ns or better and hold at
+       ff of +0.05 ns or better; the best two are compared after global-route repair with
+       1.0's -0.126 ns (R19) and -0.102 ns (R24).
+     - The trial table of the mapping runs (``runs/runs.rst``).
+   * - V4
+     - The recovery had no bound on the final layout, only the synthesized count.
+     - high
+     - Goals in ``signoff/mersey_nsd.toml``: at most 102,000 placed cells, 890,000 um2
+       of cell area and 76.5 mW in standard cells (power less macro power); the logic
+       cells are recorded.
+     - Sign-off's goals check on the final layout.
+   * - V5
+     - Nothing compared a new release's geometry with 1.0's, so a moved pin or an
+       obstruction over a reserved track would reach the chip unseen.
+     - medium
+     - ``make handoff-compare`` (in ``handoff-check``) compares the LEF abstract and pin
+       order with ``scripts/reference/handoff_1.0.tsv``, written from run R28's
+       database: outline, pins, straps and ring bars, obstructions and reserved tracks.
+     - ``make handoff-compare``; ``make handoff-compare-cases`` fails twelve bad copies,
+       a pin moved by 0.68 um among them.

@@ -134,3 +134,22 @@ reason = "the kit view's 0.04 ns limit on these pins is met by no cell; the SDC'
 [power]
 from_ns = "traffic_from_ns"
 to_ns = "traffic_to_ns"
+
+# Release 1.1 recovers area and power at the released outline, on the final layout:
+# 0.70 of 1.0's 145,746 placed cells, 0.88 of its 1,011,093 um2 of cell area and 0.85 of
+# its 90.0 mW in standard cells (run R28). The logic cells are recorded.
+[[goal]]
+figure = "placed_cells"
+max = 102000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 890000
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 76.5
+
+[[goal]]
+figure = "logic_cells"
