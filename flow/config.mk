@@ -16,14 +16,24 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 # equivalence check relies on.
 export SYNTH_HIERARCHICAL = 0
 
-# Mapping for speed at sky130's slow corner
-# With the stock adder map and the flow's own ABC pass the adders come out as slow
-# ripple chains, so the adder map is left empty, synth skips its ABC run and the
-# final ABC pass uses the area script (which maps for delay).
+# Mapping
+# With the stock adder map the sums become full-adder cells, which take about 1.1 ns
+# each at ss, so the adder map is left empty and synth skips its ABC run. The project's
+# script maps the logic by area flow at ss, and the covariance unit, whose error sums
+# are the block's longest paths, with the stock area script at tt as release 1.0 did
+# (trials in run R30).
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 12500
+export ABC_SCRIPT = $(PROJECT_ROOT)/flow/abc_nf.script
+export ABC_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export ABC_DELAY_PS = 6000
+export FAST_MODULES = nsd_covtrack*
+export FAST_ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_area.script
+export FAST_ABC_LIBERTY = $(PLATFORM_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export FAST_ABC_DELAY_PS = 12500
 
 # Enable flops would become sedfxtp at scan insertion, which costs a slow-corner path
 # about twice what sdfxtp with a mux in front does.

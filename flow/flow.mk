@@ -73,7 +73,7 @@ $(SRAM_FLOW_LEF): $(SRAM_LEF) flow/sram_lef.py
 	mv $@.tmp $@
 
 # Synthesis
-$(FLOW_BUILD)/1_synth.v: $(RTL_FILES) flow/config.mk $(SRAM_LIB)
+$(FLOW_BUILD)/1_synth.v: $(RTL_FILES) flow/config.mk flow/synth.tcl flow/abc_nf.script $(SRAM_LIB)
 	mkdir -p $(FLOW_BUILD)/logs
 	rm -rf $(ORFS_WORK)
 	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
