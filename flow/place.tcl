@@ -109,6 +109,17 @@ set violations [check_placement -verbose]
 if {$violations ne "" && $violations > 0} { error "$violations placement violations" }
 global_connect
 estimate_parasitics -placement
+
+# Setup repair at ideal clocks
+# The area-flow mapping leaves a few paths just short at ss after placement (run R30:
+# -0.088 ns on three endpoints), which are repaired here so that the tree stage's repair
+# is left what the tree adds.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+detailed_placement
+set violations [check_placement -verbose]
+if {$violations ne "" && $violations > 0} { error "$violations placement violations after repair" }
+global_connect
+estimate_parasitics -placement
 report_design_area
 
 write_db $build/4_place.odb
