@@ -550,10 +550,13 @@ Floorplan
 
 The outline is an L: a square die with the northeast notch cut out, 40% of the width and
 45% of the height, which holds the analog front end and has no cells, pins, wires or
-straps. The core is the L inset by 22 sites and 4 rows. The side is chosen so that
-(synthesized cell area + macro area) fills 45% of the L core: with 0.730 mm2 of cells
-and 2.561 mm2 of macros, the core is 7.35 mm2 and the die 3020 um square, with the notch
-from (1812, 1661) um. ``FLOORPLAN_SIDE`` fixes the side at RTL freeze.
+straps. The core is the L inset by 22 sites and 4 rows. For release 1.0 the side was
+chosen so that (synthesized cell area + macro area) filled 45% of the L core: with
+0.730 mm2 of cells and 2.561 mm2 of macros, the core is 7.35 mm2 and the die 3020 um
+square, with the notch from (1812, 1661) um. That outline is released, so
+``FLOORPLAN_SIDE`` holds it at 3020 um and the floorplan check compares the die and the
+macros with 1.0's. Release 1.1's netlist (0.699 mm2 of cells, run R30) starts at 44.4%
+of the L core against 1.0's 44.8%.
 
 The floorplan follows the data flow. Every detection and tracker read lands in the
 whitening, QR and tracker logic, so all nine macros face one logic region with their
@@ -676,30 +679,27 @@ of placement padding on each side (193 masters).
 Size
 ----
 
-The cell counts below are from synthesis with the flow's mapping, MULTIPLIERS = 12
-(runs R01, R03 and R07). The first estimate was about 38,000 cells. It was too low for
-the function: the whole block synthesized to 62,700 cells with the library's full
-adders (which miss 12.5 ns at the slow corner by far) and to about 118,000 with the
-mapping that meets it. The planned size is therefore corrected to 60,000 cells, with
-the size check's ceiling at 120,000 cells.
+The first estimate was about 38,000 cells. It was too low for the function: with the
+library's full adders the block synthesized to 62,700 cells, which miss 12.5 ns at the
+slow corner by far, because a full-adder cell takes about 1.1 ns there. Release 1.0
+mapped for that corner with gates and came out at 121,608 synthesized cells (run R28).
+Release 1.1 maps the logic by area flow at ss and only the covariance unit, whose error
+sums are the longest paths, as 1.0 did (run R30).
 
 ================================  ==========  ==========================================
 Figure                            Value       Source
 ================================  ==========  ==========================================
-synthesized cells                 120,913     R03, 117,218 without buffers and ties
-synthesized cells                 121,508     R07, 117,786 logic cells (sign-off size)
-full-adder mapping                62,700      R03 trial, -19.8 ns placed at ss
-synthesized cell area             0.730 mm2   R03
-placed cells                      132,097     R03 placed database
-whitening and QR alone            33,810      unit synthesis with the typical library
-                                              (35,621 at 13, 36,662 at 14 multipliers)
+synthesized cells, 1.1            86,835      R30 trial R, 0.699 mm2
+placed cells, 1.1                 97,871      R30 trial R, taps apart, 0.875 mm2
+synthesized cells, 1.0            121,608     R28, 0.731 mm2
+placed cells, 1.0                 132,819     R28 placed database, 0.900 mm2
+final cells, 1.0                  145,746     R28, 1.011 mm2 (sign-off's placed cells)
+full-adder mapping                82,308      R30 trial C, -3.541 ns placed at ss
 ================================  ==========  ==========================================
 
 MULTIPLIERS = 12 is kept: it is the smallest pool that holds the 6-cycle rate. The
-count is over the first estimate mostly because of the mapping that meets 12.5 ns at
-the slow corner (R03). The netlist of run R07 has 117,786 logic cells (121,508 with
-buffers and ties), within the corrected ceiling, and sign-off's size check passes on
-it.
+whitening unit holds half of the standard-cell area and its 12 pool multipliers a
+quarter (``runs/r28_by_unit.rst``).
 
 Verification
 ------------
