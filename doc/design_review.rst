@@ -22,7 +22,9 @@ reading of its own, given the requirements and the clocking sections, which adde
 cases C1 to C7. Its cases that held: a balance at ss holds at tt and ff (0.081, 0.042
 and 0.034 ns between modelled branches, the cells' ff to ss ratios 0.30 to 0.46), the
 enable nets of the gate copies leave 8.6 ns at ss once buffered, hold at the SRAM write
-data and at the capture flops, pclk and its crossings. Each
+data and at the capture flops, pclk and its crossings. The clock plan for 1.1 brought its
+own cases K1 to K10, and a fresh reading of that plan, timed on Liberty chains of region
+driver, gate and leaf with propagated edges, added K11 to K13. Each
 row gives the failing case, its severity, the fix now in the plan and the test or run
 that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
 
@@ -312,3 +314,119 @@ that covers it. Bench runs are named as in ``design.json`` (``test=NAME``).
      - The pin and the root are placed by query from the macro positions; the plan's
        figure is approximate.
      - scripts/check_floorplan (pin sides).
+   * - K1
+     - The 1.1 trunk has no pads and no ladder taps. Where the notch and the macros bend
+       a branch, or the trunk stage's route takes a detour, an equal-depth trunk can still
+       come out unbalanced (1.0's trunk spread 2.53 ns at ss without its pads).
+     - high
+     - Every path from the root has the same number of clkbuf_16, each branch point
+       stands at the middle of its branches, and a branch that comes out early gets wire,
+       never a cell: on the placement estimate in the tree stage, and again on the
+       extracted trunks in the trunk stage, which routes those trunks again.
+     - The trunk stage's spread at the leaf inputs on both extractions, which stops the
+       stage over 0.28 ns at ss; ``make clock-leaf-spread``; ``make clock-skew`` (run
+       R31).
+   * - K2
+     - Loads below the trunk differ: gate nets of 7 to 45 fF, leaf and region nets of 2 to
+       100 fF. At ss an sdlclkp_4 slows by 3.4 ps per fF and a clkbuf_16 by 1.2 ps, so
+       the spread alone could reach 0.25 ns.
+     - high
+     - Load classes: each driver's cell is picked by its net, and a net between classes
+       gets wire up to the next. Groups of fewer than 8 sinks join their enable's group
+       in the nearest region.
+     - The tree stage's class table; ``make clock-skew`` (run R31).
+   * - K3
+     - Leaves of up to 100 fF could break the 150 ps at the register clock pins at tt.
+     - medium
+     - A leaf net holds at most 100 fF, a gate net 45 fF and a region net 100 fF.
+     - ``make clock-slew`` at every clock pin (run R31); the worst register clock pin at
+       tt from ``scripts/clock_network.tcl``.
+   * - K4
+     - A region driver's net drives only gates, so a trunk rule that counts only clock
+       buffers below a net would take it for a leaf net, free to route on met1 and met2
+       (case C5 again).
+     - high
+     - A trunk net is any clock net with a clock buffer, inverter or delay cell below it,
+       through gates too. The tree, the trunk stage and the manufacturability report
+       share that one definition (``flow/clock_nets.tcl``), and only leaf nets stay
+       regular.
+     - ``make manufacturability``; ``make manufacturability-cases``, whose region net
+       with a met2 wire must be listed.
+   * - K5
+     - The always-open gates of the free registers and SRAM clock pins are cells that the
+       synthesized netlist lacks, so sign-off's structure or equivalence check could
+       reject them. A delay-matched buffer in their place is 34 to 37 ps late at tt and ff.
+     - medium
+     - Always-open sdlclkp cells (GATE tied high, SCE on the scan enable of the nearest
+       RTL gate), kept because sign-off's structure and equiv checks pass on the tree.
+     - Sign-off's lock, design, structure and equiv on the tree database of run R31
+       (all pass); gatesim and ``make four-state`` on a 1.1 netlist are still to run.
+   * - K6
+     - The gate now sits above its leaf buffer, so its clock arrives before its
+       registers' and every enable loses that much setup at the gate (about 0.55 ns at ss
+       with the light gates' slower edge).
+     - medium
+     - 1.0's worst GATE setup slack is +2.035 ns at ss, which leaves about +1.2 ns.
+       Repair after the tree covers the GATE pins as before.
+     - The GATE slack columns of ``scripts/clock_network.tcl``; sign-off's slack check.
+   * - K7
+     - The insertion delay changes, so the port budgets counted from the tree's mean
+       arrival (C4), the latencies in the integration notes and the hand-off Liberty all
+       change.
+     - medium
+     - The SDC is read again after the tree, as before. The integration notes take the
+       1.1 insertion per corner once a 1.1 database is signed off.
+     - ``make handoff`` and ``handoff-cases``; sign-off's clock arrival figures.
+   * - K8
+     - Timing closed on 1.0's skew pattern. A new pattern can open setup or hold paths that
+       1.0's tree hid.
+     - medium
+     - The flow repairs after the tree and after global routing, as before.
+     - The setup and hold rows of the runs table against R28's (run R31); sign-off's slack
+       check in both modes.
+   * - K9
+     - Balanced by wire rather than by cells, the 1.1 skew depends more on the wire corner,
+       and 1.0's own check read only the nominal extraction.
+     - medium
+     - The skew target holds on both extractions.
+     - ``make clock-skew`` with ``CHECK_SPEF`` from ``flow/extract.tcl`` at the kit's max
+       rules beside the nominal run; the trunk stage's spread on both extractions.
+   * - K10
+     - The 19.7 mW of the plan is a model on 1.0's placement, trunk and wire.
+     - low
+     - Stated as an estimate with its range (at most about 22.5 mW).
+     - ``make clock-power`` on the 1.1 and R28 databases with the same method (run R31);
+       sign-off's power check.
+   * - K11
+     - The classes were matched one level at a time at a 0.1 ns input edge. In the tree
+       the gate's edge sets the leaf's delay, and over the ends of the class windows the
+       path from a region driver's input to its leaf's output spreads 123 ps at ss,
+       105 ps at tt and 82 ps at ff, against 120, 90 and 70 ps in the budget.
+     - low
+     - The classes are read on the timer for region driver, gate and leaf together, with
+       propagated edges, and the budget gives these three levels one line per corner.
+     - The tree stage's class table at ss; ``scripts/clock_network.tcl`` at tt and ff;
+       ``make clock-skew`` (run R31).
+   * - K12
+     - Most gates fall in the light classes, where an sdlclkp_1 with its leaf slows by
+       16.5 ps per fF at ss, and the routed gate nets differ from the estimate by -1.7 to
+       +2.0 fF. The gate level could then spread 122 ps, and the trunk stage's check read
+       only the region drivers' inputs.
+     - medium
+     - sdlclkp_1 is dropped, so the lightest gate net is padded to sdlclkp_2's 28 fF. The
+       trunk stage reads the spread at the leaf buffers' inputs on its own routed trunks
+       at ss on both extractions, and gives early trunk, region and gate nets met3 or met4
+       wire, as it does for a short trunk branch.
+     - The trunk stage's report at the leaf inputs, which stops the stage over 0.28 ns;
+       ``make clock-leaf-spread`` and ``clock-leaf-spread-cases``, where a region driver
+       made a clkbuf_1 must fail.
+   * - K13
+     - The new trunk definition adds the region and gate nets, with their wire to class,
+       to what is held on met3 and met4 (about 9.4 pF in the model, beside 1.0's 9.1 pF
+       of trunk), on the layers where the reserved tracks and straps already compete,
+       worst at the L's inner corner.
+     - low
+     - The trunk stage routes region and gate nets with their wire among the trunks, and
+       its global route reports the trunks' own overflow with the gcells near the inner
+       corner listed, before the signals are routed.
+     - The trunk stage's overflow line (run R31); ``make manufacturability``.

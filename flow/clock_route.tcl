@@ -4,14 +4,19 @@ source flow/setup.tcl
 source flow/padding.tcl
 read_db $build/5_cts.odb
 source flow/clock_trunk.tcl
+source flow/clock_tree.tcl
 set block [ord::get_db_block]
+set clock_tree_serial 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_stub_([0-9]+)$} [$inst getName] - number]} { set clock_tree_serial [expr {max($clock_tree_serial, $number)}] }
+}
 
 # Trunk list
 # build/flow/clock_trunk_nets.txt (one net a line) names the nets of a planned tree.
 # Without it every trunk net of the built tree is routed here. flow/cts.tcl builds the
-# tree so that no clock net drives clock cells together with registers, gates or macros
-# (review case C5), since holding such a net fixed its registers and gates and repair
-# then failed on them (run R19). The list must therefore hold every trunk by the rule.
+# tree so that no trunk net drives registers or macros too (review case C5), since
+# holding such a net fixed its registers and repair then failed on them (run R19). The
+# list must therefore hold every trunk by the rule.
 set list_file $build/clock_trunk_nets.txt
 if {[file exists $list_file]} {
   set channel [open $list_file]
@@ -72,8 +77,101 @@ proc check_trunk_routes {trunks drc_report} {
 }
 global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $build/reports/5_clock_route_congestion.rpt
+
+# Trunk overflow
+# Only the trunks are routed in this session, so its overflow is theirs alone. The
+# region and gate nets with their wire to class share met3 and met4 with the straps and
+# reserved tracks, worst at the inner corner of the L (the notch's lower left corner),
+# so the gcells within 300 um of it are listed.
+set notch {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { set notch [$blockage getBBox] }
+}
+if {$notch eq ""} { error "no hard blockage for the notch" }
+set corner_x [expr {[$notch xMin] / double([$block getDbUnitsPerMicron])}]
+set corner_y [expr {[$notch yMin] / double([$block getDbUnitsPerMicron])}]
+set channel [open $build/reports/5_clock_route_congestion.rpt]
+set overflow 0
+set near_corner {}
+foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $channel]] {
+  incr overflow
+  if {abs(($x0 + $x1) / 2 - $corner_x) <= 300 && abs(($y0 + $y1) / 2 - $corner_y) <= 300} {
+    lappend near_corner [format "(%.1f, %.1f)" $x0 $y0]
+  }
+}
+close $channel
+puts [format "clock trunk overflow: %d gcells, %d within 300 um of the inner corner (%.0f, %.0f)%s" $overflow \
+  [llength $near_corner] $corner_x $corner_y [expr {[llength $near_corner] ? ": [join $near_corner {, }]" : ""}]]
+
 detailed_route -droute_end_iter 20 -verbose 1 -output_drc $drc_report
 check_trunk_routes $trunks $drc_report
+
+# Changed trunks routed again
+# New cells are legalized with every other cell locked, on a site of padding each, and
+# only the trunks in nets lose their wires and are routed again, incrementally.
+proc route_again {nets cells} {
+  global block trunks drc_report
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $cells { dpl::set_padding_inst $inst 1 1 }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set violations [check_placement -verbose]
+  if {$violations ne "" && $violations > 0} { error "$violations placement violations after adding trunk cells" }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  # -congestion_report_file here wrote its report under a garbled name in the working
+  # directory (run R24), so the incremental call names none.
+  global_route -end_incremental -allow_congestion
+  detailed_route -droute_end_iter 20 -verbose 1 -output_drc $drc_report
+  check_trunk_routes $trunks $drc_report
+}
+
+# Routed trunks at ss
+# The routed trunks are extracted at the kit's rules of one corner and timed with the
+# flow's SDC. The leaf nets have no wires yet and take the placement estimate, which
+# does not move the leaf buffers' inputs.
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+proc routed_spread {extraction label} {
+  global build rcx_rules platform
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $rcx_rules.$extraction.calibre
+  write_spef $build/5_clock_route_$extraction.spef
+  read_spef $build/5_clock_route_$extraction.spef
+  sink_spread clk "routed trunks, $extraction extraction, leaf nets estimated, $label"
+  return [leaf_spread clk "routed trunks, $extraction extraction, $label"]
+}
+
+# Balance on the routed trunks
+# What the routes gave each branch is taken up as at the tree stage, on the latest sink
+# of each leaf: wire on the output net of the trunk buffer, region driver or gate above
+# the early leaves, now on the nominal extraction. The leaf nets are routed later with
+# the signals, so they get none here. Each round routes the changed trunks again.
+set trunk_spread_limit 0.28
+for {set round 1} {$round <= 2} {incr round} {
+  routed_spread nom "balance round $round"
+  set ::clock_stubs {}
+  set nets [balance_by_wire clk 0.015 0]
+  if {![llength $nets]} break
+  puts "trunk balance round $round: [llength $nets] trunks given wire"
+  route_again $nets $::clock_stubs
+}
 
 # Trunk antennas
 # A held trunk gets no diode from the later antenna repairs, which see only regular
@@ -94,15 +192,8 @@ for {set round 1} {1} {incr round} {
   puts "trunk antenna round $round: [dict size $pins] pins over the ratio"
   if {![dict size $pins]} break
   if {$round > 5} { error "clock trunks still break the antenna rule after five rounds of diodes" }
-  global_route -start_incremental
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
   set patched {}
+  set diodes {}
   dict for {pin name} $pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL"} { error "antenna report names $pin, which is not a pin of the block" }
@@ -114,25 +205,23 @@ for {set round 1} {1} {incr round} {
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm DIODE] connect $net
-    dpl::set_padding_inst $diode 1 1
+    lappend diodes $diode
     dict set patched $net 1
   }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  set violations [check_placement -verbose]
-  if {$violations ne "" && $violations > 0} { error "$violations placement violations after the trunk diodes" }
-  foreach net [dict keys $patched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
   puts "trunk diodes placed: $trunk_diodes; [dict size $patched] trunks routed again"
-  # -congestion_report_file here wrote its report under a garbled name in the working
-  # directory (run R24), so the incremental call names none.
-  global_route -end_incremental -allow_congestion
-  detailed_route -droute_end_iter 20 -verbose 1 -output_drc $drc_report
-  check_trunk_routes $trunks $drc_report
+  route_again [dict keys $patched] $diodes
 }
 puts "trunk diodes: $trunk_diodes"
+
+# Spread at the leaf inputs on both extractions
+# The budget's trunk, region driver and gate lines come to 0.28 ns at ss. A miss found
+# after the trunks are held would mean routing them again, so the stage stops here.
+set failed {}
+foreach extraction {nom max} {
+  set spread [routed_spread $extraction final]
+  if {$spread > $trunk_spread_limit} { lappend failed [format "%s %.3f ns" $extraction $spread] }
+}
+if {[llength $failed]} { error "leaf input spread over $trunk_spread_limit ns at ss: [join $failed {, }]" }
 
 # Hold the trunks
 # The detailed router rips up and reroutes any regular net, even one whose wire is FIXED

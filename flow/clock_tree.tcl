@@ -1,4 +1,6 @@
-# Mersey-NSD planned clock tree: gate copies, taps, trunk and trunk balancing
+# Mersey-NSD clock tree: root, equal-depth trunk, region drivers, gates and leaves in load classes
+
+source flow/clock_nets.tcl
 
 set clock_tree_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
@@ -16,6 +18,34 @@ foreach row [[ord::get_db_block] getRows] {
   if {$blocked} continue
   lappend clock_tree_rows [list [expr {[$box xMin] / double($clock_tree_dbu)}] [expr {[$box yMin] / double($clock_tree_dbu)}] \
     [expr {[$box xMax] / double($clock_tree_dbu)}] [expr {[$box yMax] / double($clock_tree_dbu)}]]
+}
+
+# Wire and pins in fF
+# The wire is 0.156 fF per um of rectilinear spanning tree, fitted on R28's 1,676 routed
+# gate nets, so the classes are picked on what routing will give rather than on the
+# placement estimate (met3 at 0.215 fF/um).
+set clock_wire_ff 0.156
+set clock_stub_wire_ff 0.156
+set clock_stubs {}
+set clock_pin_ff {register 1.85 macro 6.89}
+foreach cell {clkbuf_16 clkbuf_8 clkbuf_4 sdlclkp_4 sdlclkp_2} {
+  set pin [expr {[string match sdl* $cell] ? "CLK" : "A"}]
+  dict set clock_pin_ff sky130_fd_sc_hd__$cell \
+    [expr {[get_property [lindex [get_lib_pins */sky130_fd_sc_hd__$cell/$pin] 0] capacitance] * 1e3}]
+}
+
+# Load classes: cell, least and most net load in fF
+# Within a class a level's delay stays within about 25 ps (buffers) and 38 ps (gates)
+# at ss. A net between classes is given wire up to the next one. sdlclkp_1 is left
+# out: its slow edge moves the leaf below it by 16.5 ps per fF at ss.
+set buffer_classes {sky130_fd_sc_hd__clkbuf_4 25 31 sky130_fd_sc_hd__clkbuf_8 48 60 sky130_fd_sc_hd__clkbuf_16 80 100}
+set gate_classes {sky130_fd_sc_hd__sdlclkp_2 28 32 sky130_fd_sc_hd__sdlclkp_4 40 45}
+
+proc load_class {classes load} {
+  foreach {cell least most} $classes {
+    if {$load <= $most} { return [list $cell [expr {max($load, $least)}]] }
+  }
+  return [list $cell $load]
 }
 
 proc instance_center {inst} {
@@ -59,36 +89,56 @@ proc mean_point {items} {
   return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
-# Items are {x y ...}. Halves across the longer side of their extent: at the median
-# while there are more than limit items, else at the middle while the extent is over
-# span um.
-proc split_items {items {limit 0} {span 0}} {
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Halves at the median across the longer side of the items' extent
+proc split_items {items} {
   set xs [lmap item $items { lindex $item 0 }]
   set ys [lmap item $items { lindex $item 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set index [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -real -index $index $items]
-  if {$limit && [llength $items] <= $limit} {
-    set low [lindex $sorted 0 $index]
-    set middle [expr {($low + [lindex $sorted end $index]) / 2.0}]
-    set half 1
-    while {[lindex $sorted $half $index] < $middle} { incr half }
-  } else {
-    set half [expr {[llength $sorted] / 2}]
-  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
-proc bisect_items {items limit span} {
-  set xs [lmap item $items { lindex $item 0 }]
-  set ys [lmap item $items { lindex $item 1 }]
-  set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  if {[llength $items] <= $limit && ($extent <= $span || [llength $items] == 1)} { return [list $items] }
-  set groups {}
-  foreach half [split_items $items $limit $span] { lappend groups {*}[bisect_items $half $limit $span] }
-  return $groups
+# Rectilinear spanning tree over points, in um (Prim)
+proc spanning_length {points} {
+  if {[llength $points] < 2} { return 0.0 }
+  set rest [lrange $points 1 end]
+  set nearest [lmap point $rest { distance $point [lindex $points 0] }]
+  set total 0.0
+  while {[llength $rest]} {
+    set index 0
+    set best 0
+    foreach value $nearest {
+      if {$value < [lindex $nearest $best]} { set best $index }
+      incr index
+    }
+    set total [expr {$total + [lindex $nearest $best]}]
+    set point [lindex $rest $best]
+    set rest [lreplace $rest $best $best]
+    set nearest [lreplace $nearest $best $best]
+    set nearest [lmap other $rest value $nearest { expr {min($value, [distance $other $point])} }]
+  }
+  return $total
+}
+
+# Items are {x y fF ...}; the load of a driver at their mean, pins and wire
+proc net_load {items} {
+  set pins 0.0
+  foreach item $items { set pins [expr {$pins + [lindex $item 2]}] }
+  return [expr {$pins + $::clock_wire_ff * [spanning_length [list [mean_point $items] {*}$items]]}]
+}
+
+# Items halved until a driver at the middle of each part carries at most limit fF
+proc cluster_items {items limit} {
+  if {[llength $items] == 1 || [net_load $items] <= $limit} { return [list $items] }
+  set parts {}
+  foreach half [split_items $items] { lappend parts {*}[cluster_items $half $limit] }
+  return $parts
 }
 
 proc place_instance {inst x y} {
@@ -112,24 +162,73 @@ proc clock_buffer {cell name x y input} {
   return $output
 }
 
-# Repeaters every clock_tree_spacing um on an L from one point to another. Of the two
-# L shapes, the one whose repeaters move least to reach a row is taken, which keeps
+# A driver of the given cell at the middle of its loads ({x y fF iterm}), which are
+# moved onto its output net; returns the instance.
+proc clock_driver {cell name loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  place_instance $inst {*}[legal_point {*}[mean_point $loads]]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  foreach load $loads {
+    set iterm [lindex $load 3]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $inst
+}
+
+# Wire up to a class
+# A net short of its class gets a diode_2 placed so far from the net's nearest pin that
+# the route to it adds the missing load. The diode only gives the router a pin to reach;
+# its own 1 fF is part of the load. Of the four directions from the driver, the one whose
+# legal point comes closest to the wanted length is taken. The length is counted at
+# clock_stub_wire_ff, the capacitance per um of the parasitics that the stage times
+# with. Returns the length added, um.
+proc add_stub {net fF} {
+  set length [expr {$fF / $::clock_stub_wire_ff}]
+  if {$length < 5} { return 0.0 }
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [pin_center $iterm] }
+  set start [instance_center [[$net getFirstOutput] getInst]]
+  set best {}
+  set best_gap 1e12
+  foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+    set point [legal_point [expr {[lindex $start 0] + $dx * $length}] [expr {[lindex $start 1] + $dy * $length}]]
+    set reach [tcl::mathfunc::min {*}[lmap pin $pins { distance $pin $point }]]
+    if {abs($reach - $length) < $best_gap} {
+      set best_gap [expr {abs($reach - $length)}]
+      set best [list $point $reach]
+    }
+  }
+  lassign $best point reach
+  set block [ord::get_db_block]
+  set stub [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] \
+    clock_stub_[incr ::clock_tree_serial]]
+  place_instance $stub {*}$point
+  [$stub findITerm DIODE] connect $net
+  lappend ::clock_stubs $stub
+  return $reach
+}
+
+# Repeaters on an L from one point to another, count of them evenly along it. Of the
+# two L shapes, the one whose repeaters move least to reach a row is taken, which keeps
 # the run in a channel rather than across a macro.
-proc trunk_run {clock net from to} {
+proc trunk_run {clock net from to count} {
+  if {$count < 1} { return $net }
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {int(ceil($length / $::clock_tree_spacing)) - 1}]
-  if {$count < 1} { return $net }
   set best {}
   set best_shift 1e12
   foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
     set points {}
     set shift 0.0
+    lassign $corner cx cy
+    set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
     for {set step 1} {$step <= $count} {incr step} {
       set along [expr {$length * $step / ($count + 1.0)}]
-      lassign $corner cx cy
-      set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
       if {$along <= $first} {
         set fraction [expr {$first > 0 ? $along / $first : 0}]
         set point [list [expr {$x0 + ($cx - $x0) * $fraction}] [expr {$y0 + ($cy - $y0) * $fraction}]]
@@ -139,7 +238,7 @@ proc trunk_run {clock net from to} {
         set point [list [expr {$cx + ($x1 - $cx) * $fraction}] [expr {$cy + ($y1 - $cy) * $fraction}]]
       }
       set legal [legal_point {*}$point]
-      set shift [expr {$shift + abs([lindex $legal 0] - [lindex $point 0]) + abs([lindex $legal 1] - [lindex $point 1])}]
+      set shift [expr {$shift + [distance $legal $point]}]
       lappend points $legal
     }
     if {$shift < $best_shift} {
@@ -153,28 +252,55 @@ proc trunk_run {clock net from to} {
   return $net
 }
 
-# Leaves are {x y tap}. Every branch point gets a clkbuf_16 at the mean of its leaves,
-# and drives up to four branches, each a run of repeaters to the next branch point or
-# to a tap.
-proc trunk_branch {clock leaves net from} {
-  if {[llength $leaves] == 1} {
-    lassign [lindex $leaves 0] x y tap
-    set net [trunk_run $clock $net $from [list $x $y]]
-    [$tap findITerm A] connect $net
-    return
-  }
-  set point [legal_point {*}[mean_point $leaves]]
-  set net [trunk_run $clock $net $from $point]
-  set net [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${clock}_trunk_[incr ::clock_tree_serial] {*}$point $net]
-  set groups {}
-  foreach half [split_items $leaves] {
+# Trunk plan
+# Drivers are {x y inst}. A node is {x y children} with drivers as leaves. Each branch
+# point drives up to four branches, halved twice across the longer side, and stands at
+# the middle of its branches' own points, so that the planned branch lengths match.
+proc trunk_plan {drivers} {
+  if {[llength $drivers] == 1} { return [list {*}[lrange [lindex $drivers 0] 0 1] {} [lindex $drivers 0 2]] }
+  set children {}
+  foreach half [split_items $drivers] {
     if {[llength $half] > 1} {
-      lappend groups {*}[split_items $half]
+      foreach quarter [split_items $half] {
+        if {[llength $quarter]} { lappend children [trunk_plan $quarter] }
+      }
     } elseif {[llength $half]} {
-      lappend groups $half
+      lappend children [trunk_plan $half]
     }
   }
-  foreach group $groups { trunk_branch $clock $group $net $point }
+  set xs [lmap child $children { lindex $child 0 }]
+  set ys [lmap child $children { lindex $child 1 }]
+  set middle [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+  return [list {*}[legal_point {*}$middle] $children {}]
+}
+
+proc run_repeaters {from to} {
+  return [expr {max(0, int(ceil([distance $from $to] / $::clock_tree_spacing)) - 1)}]
+}
+
+# Trunk buffers from a node's input to its drivers, on its deepest path
+proc trunk_depth {node} {
+  lassign $node x y children
+  if {![llength $children]} { return 0 }
+  set depth 0
+  foreach child $children {
+    set depth [expr {max($depth, [run_repeaters [list $x $y] [lrange $child 0 1]] + [trunk_depth $child])}]
+  }
+  return [expr {$depth + 1}]
+}
+
+# Every path gets exactly depth buffers from net to the drivers: a run shorter than the
+# deepest one at its level gets more repeaters, as short stages.
+proc trunk_build {clock node net from depth} {
+  lassign $node x y children driver
+  set net [trunk_run $clock $net $from [list $x $y] [expr {$depth - [trunk_depth $node]}]]
+  if {![llength $children]} {
+    [$driver findITerm A] connect $net
+    return
+  }
+  set net [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${clock}_trunk_[incr ::clock_tree_serial] $x $y $net]
+  foreach child $children { trunk_build $clock $child $net [list $x $y] [expr {[trunk_depth $node] - 1}] }
 }
 
 # The root beside the port: 12 um inside the edge, and across the port at the middle of
@@ -217,252 +343,6 @@ proc root_point {port} {
   return [list $x $y]
 }
 
-# Clock cells below a net, down to the register and macro clock pins: {sinks cells}.
-# The tree builder's dummy loads, whose outputs are open, are neither.
-proc clock_fanout {net} {
-  set sinks {}
-  set cells {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![regexp {__clk(buf|dlybuf4s[0-9]+|inv)_|__s?dlclkp_} [$master getName]]} {
-      lappend sinks $iterm
-      continue
-    }
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    lappend cells $inst
-    lassign [clock_fanout [$output getNet]] below_sinks below_cells
-    lappend sinks {*}$below_sinks
-    lappend cells {*}$below_cells
-  }
-  return [list $sinks $cells]
-}
-
-# Latest late arrival at the slow corner among the sinks of every tap, by tap name, as
-# the skew check reads it. The late derate on an SRAM clock pin is larger than on a
-# register's, so a midway arrival would put the macros 0.3 ns early here.
-proc tap_latest {clock} {
-  set latest {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp "^${clock}_(gate_|macro_)?tap_" [$inst getName]]} continue
-    set time -1.0
-    foreach sink [lindex [clock_fanout [[$inst getFirstOutput] getNet]] 0] {
-      set arrival [pin_arrival $sink]
-      if {[string is double -strict $arrival] && $arrival < 1e6} { set time [expr {max($time, $arrival * 1e-9)}] }
-    }
-    if {$time > 0} { dict set latest [$inst getName] $time }
-  }
-  return $latest
-}
-
-# Least delay that every tap below a trunk load still lacks
-proc trunk_need {clock inst needs} {
-  set name [$inst getName]
-  if {[dict exists $needs $name]} { return [dict get $needs $name] }
-  set need 1.0
-  if {[regexp "^${clock}_(trunk|pad)_" $name]} {
-    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
-      if {[$iterm isInputSignal]} { set need [expr {min($need, [trunk_need $clock [$iterm getInst] $needs])}] }
-    }
-  }
-  return $need
-}
-
-# Top down from the root, each load of a trunk net gets a chain of delay cells ahead of
-# it for the part of the need that all taps below it share, less what the chains above
-# already give. Counts are rounded down, so that no tap is passed. Steps are
-# {cell delay} at the slow corner, largest first.
-proc pad_trunk_net {clock net needs given steps round} {
-  set added 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set need [expr {[trunk_need $clock $inst $needs] - $given}]
-    set below $given
-    set load [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set location [instance_center $inst]
-    foreach {cell delay} $steps {
-      set count [expr {max(0, int($need / $delay))}]
-      for {set link 0} {$link < $count} {incr link} {
-        set name ${clock}_pad_${round}_[incr ::clock_tree_serial]
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location $location -buffer_name $name -net_name ${name}_net]
-        set load [get_pins -of_objects $buffer -filter "direction == input"]
-        incr added
-      }
-      set need [expr {$need - $count * $delay}]
-      set below [expr {$below + $count * $delay}]
-    }
-    if {[regexp "^${clock}_(trunk|pad)_" [$inst getName]]} {
-      incr added [pad_trunk_net $clock [[$inst getFirstOutput] getNet] $needs $below $steps $round]
-    }
-  }
-  return $added
-}
-
-proc balance_trunk {clock steps round} {
-  set latest [tap_latest $clock]
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
-  set needs [dict map {name time} $latest { expr {$target - $time} }]
-  set root [[ord::get_db_block] findInst ${clock}_root]
-  return [pad_trunk_net $clock [[$root getFirstOutput] getNet] $needs 0.0 $steps $round]
-}
-
-# Late arrival at a clock pin, in ns
-proc pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-# Tries each master on an instance and keeps the one whose probe pin comes closest to
-# need ns later than now without passing it by more than 0.02 ns; returns what is left
-# of the need. A resize drops the estimated parasitics of the instance's nets until
-# they are estimated again (12 s here), which reads about 0.1 ns early, so the start
-# is read after a resize and back, the same way as every trial.
-proc closest_master {inst masters probe need} {
-  set original [[$inst getMaster] getName]
-  replace_cell [$inst getName] [lindex [lsearch -all -inline -not -exact $masters $original] 0]
-  replace_cell [$inst getName] $original
-  set start [pin_arrival $probe]
-  set best $original
-  set best_gap $need
-  foreach master $masters {
-    if {$master eq [[$inst getMaster] getName]} continue
-    replace_cell [$inst getName] $master
-    set gap [expr {$need - ([pin_arrival $probe] - $start)}]
-    if {$gap > -0.02 && abs($gap) < abs($best_gap)} {
-      set best $master
-      set best_gap $gap
-    }
-  }
-  replace_cell [$inst getName] $best
-  return $best_gap
-}
-
-# Gate copies below a gate tap, each with the late arrival at one of its registers:
-# {latest {copy probe time} ...}
-proc tap_copies {tap} {
-  set copies {}
-  set latest -1e9
-  foreach cell [lindex [clock_fanout [[$tap getFirstOutput] getNet]] 1] {
-    if {![regexp {__s?dlclkp_} [[$cell getMaster] getName]]} continue
-    set probe {}
-    foreach iterm [[[$cell getFirstOutput] getNet] getITerms] {
-      if {[$iterm isInputSignal]} { set probe $iterm }
-    }
-    if {$probe eq ""} continue
-    set time [pin_arrival $probe]
-    lappend copies [list $cell $probe $time]
-    set latest [expr {max($latest, $time)}]
-  }
-  return [list $latest {*}$copies]
-}
-
-# A gate copy with a few registers is faster than one with a full group. Within each
-# gate tap, a copy 0.1 ns or more ahead of the latest gets a delay cell ahead of its
-# clock pin, chosen from the ladder. A weaker gate would do the same but breaks the
-# clock-pin slew at tt. The cells are all inserted before any is resized, since
-# insertion needs the parasitics estimated afresh after a resize (EST-0104).
-#
-# A delay cell must not share a net with gate copies, since a net that drives a delay
-# cell is a trunk and is held, which fixes its loads. So the delay cell takes the copy
-# off its leaf net and is driven from the net ahead of the leaf buffer, in place of
-# that buffer. When every load of a leaf net needs a delay, or the leaf net is the
-# tap's own, the cells go on the leaf net itself.
-proc delay_gate_copies {clock ladder} {
-  set block [ord::get_db_block]
-
-  # Early copies by leaf net
-  set early {}
-  foreach tap [$block getInsts] {
-    if {![regexp "^${clock}_gate_tap_" [$tap getName]]} continue
-    set copies [lassign [tap_copies $tap] latest]
-    foreach copy $copies {
-      lassign $copy cell probe time
-      if {$latest - $time < 0.1} continue
-      set clock_pin {}
-      foreach iterm [$cell getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_pin $iterm }
-      }
-      dict lappend early [$clock_pin getNet] [list $clock_pin $probe $time [expr {$latest - $time}]]
-    }
-  }
-
-  # Delay cells on leaf nets, then on branches of their own
-  set inline {}
-  set branches {}
-  dict for {leaf copies} $early {
-    set loads 0
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal]} { incr loads }
-    }
-    set leaf_buffer [[$leaf getFirstOutput] getInst]
-    if {$loads > [llength $copies] && ![regexp "^${clock}_" [$leaf_buffer getName]]} {
-      set parent [[$leaf_buffer findITerm A] getNet]
-      foreach copy $copies { lappend branches [list $parent {*}$copy] }
-    } else {
-      lappend inline {*}$copies
-    }
-  }
-  set delays {}
-  foreach copy $inline {
-    lassign $copy clock_pin probe time need
-    set cell [$clock_pin getInst]
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -location [instance_center $cell] \
-      -load_pins [get_pins [$cell getName]/[[$clock_pin getMTerm] getName]] \
-      -buffer_name ${clock}_gate_delay_[incr ::clock_tree_serial] -net_name ${clock}_gate_delay_${::clock_tree_serial}_net]
-    lappend delays [list [get_full_name $buffer] $probe $time $need]
-  }
-  foreach branch $branches {
-    lassign $branch parent clock_pin probe time need
-    set name ${clock}_gate_delay_[incr ::clock_tree_serial]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] $name]
-    place_instance $buffer {*}[instance_center [$clock_pin getInst]]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $output
-    $clock_pin disconnect
-    $clock_pin connect $output
-    lappend delays [list $name $probe $time $need]
-  }
-  estimate_parasitics -placement
-
-  foreach delay $delays {
-    lassign $delay name probe time need
-    closest_master [$block findInst $name] $ladder $probe [expr {$need - ([pin_arrival $probe] - $time)}]
-  }
-  puts "gate copies, $clock: [llength $delays] delayed, [llength $branches] of them from the net ahead of the leaf buffer"
-}
-
-# What the chains leave, below the smallest step, is taken up by the tap itself: of
-# the ladder, each tap keeps the cell that brings its latest register closest to the
-# target, tried on the timer.
-proc trim_taps {clock ladder} {
-  set latest [tap_latest $clock]
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
-  set block [ord::get_db_block]
-  set trimmed 0
-  dict for {name time} $latest {
-    set need [expr {($target - $time) * 1e9}]
-    if {$need < 0.02} continue
-    set tap [$block findInst $name]
-    set probe {}
-    set probe_time -1e9
-    foreach sink [lindex [clock_fanout [[$tap getFirstOutput] getNet]] 0] {
-      set arrival [pin_arrival $sink]
-      if {$arrival > $probe_time} {
-        set probe $sink
-        set probe_time $arrival
-      }
-    }
-    set master [[$tap getMaster] getName]
-    closest_master $tap $ladder $probe $need
-    if {[[$tap getMaster] getName] ne $master} { incr trimmed }
-  }
-  return $trimmed
-}
-
 # A copy of a clock gate with the same input nets and a new output net; returns it.
 proc copy_gate {gate name} {
   set block [ord::get_db_block]
@@ -478,137 +358,302 @@ proc copy_gate {gate name} {
   return $copy
 }
 
-# A tap at the mean of its sinks ({x y iterm}), driving them; returns {x y tap}.
-proc clock_tap {cell name sinks} {
+# An always-open gate: GATE tied high by a conb_1 beside it, SCE on the scan enable of
+# the nearest gate of the RTL.
+proc open_gate {name point rtl_gates} {
   set block [ord::get_db_block]
-  lassign [legal_point {*}[mean_point $sinks]] x y
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  place_instance $tap $x $y
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$tap findITerm X] connect $net
-  foreach sink $sinks {
-    set iterm [lindex $sink 2]
-    $iterm disconnect
-    $iterm connect $net
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4] $name]
+  place_instance $gate {*}$point
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] ${name}_tie]
+  place_instance $tie {*}$point
+  set high [odb::dbNet_create $block ${name}_high]
+  [$tie findITerm HI] connect $high
+  [$gate findITerm GATE] connect $high
+  set nearest {}
+  set best 1e12
+  foreach rtl $rtl_gates {
+    set gap [distance [instance_center $rtl] $point]
+    if {$gap < $best} {
+      set best $gap
+      set nearest $rtl
+    }
   }
-  return [list $x $y $tap]
+  [$gate findITerm SCE] connect [[$nearest findITerm SCE] getNet]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$gate findITerm GCLK] connect $output
+  return $gate
 }
 
-# Gate copies, taps, root and trunk of one clock. The registers behind the port, gated
-# or not, are split into regions of at most region_limit registers and region_span um.
-# Each gate's registers are split into groups of at most gate_limit registers and
-# gate_span um, and each group gets its own copy of the gate at its middle (the gate
-# itself takes the first group). A copy belongs to the region of most of its
-# registers. Each region gets a tap for its free registers and one for its gates, and
-# every macro clock pin a tap of its own. Returns the tap output nets.
-proc plant_clock {clock region_limit region_span gate_limit gate_span} {
+# Net short of a class's least load, fF, and what it was
+proc class_stub {net target load} {
+  if {$target - $load < 1.0} { return 0.0 }
+  add_stub $net [expr {$target - $load}]
+  return [expr {$target - $load}]
+}
+
+# The tree of one clock
+# Sinks are grouped by enable (the RTL gate, or none) and by region_side um square.
+# Groups of fewer than 8 sinks join the nearest group of their enable. Each group is
+# halved into leaf nets of at most 100 fF, each with a leaf buffer; the leaf buffers of
+# a group into gate nets of at most 45 fF, each with its own copy of the gate (the RTL
+# gate takes the first, free sinks get an always-open gate); the gates of a region into
+# region nets of at most 100 fF, each with a region driver. The trunk runs from the
+# root to the region drivers. A clock without gates (pclk) has its leaf buffers on the
+# region nets. Returns counts by level.
+proc plant_clock {clock region_side} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $clock] getNet]
   $port_net setSigType CLOCK
+  set pins $::clock_pin_ff
 
-  # Registers behind the port
-  set registers {}
-  set macro_pins {}
-  set gated {}
+  # Sinks by enable
+  set sinks {}
+  set rtl_gates {}
   foreach iterm [$port_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      lappend macro_pins $iterm
-    } elseif {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
-      dict set gate_clock_pin $inst [[$iterm getMTerm] getName]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      dict lappend sinks {} [list {*}[pin_center $iterm] [dict get $pins macro] $iterm]
+    } elseif {[clock_gate_master $master]} {
+      lappend rtl_gates $inst
       foreach load [[[$inst getFirstOutput] getNet] getITerms] {
         if {![$load isInputSignal]} continue
-        lappend registers [list {*}[instance_center [$load getInst]] $load $inst]
-        dict lappend gated $inst [lindex $registers end]
+        set kind [expr {[[[$load getInst] getMaster] isBlock] ? "macro" : "register"}]
+        dict lappend sinks $inst [list {*}[pin_center $load] [dict get $pins $kind] $load]
       }
     } else {
-      lappend registers [list {*}[instance_center $inst] $iterm {}]
+      dict lappend sinks {} [list {*}[pin_center $iterm] [dict get $pins register] $iterm]
     }
   }
-  set regions [bisect_items $registers $region_limit $region_span]
-  set region_index 0
-  foreach region $regions {
-    incr region_index
-    foreach item $region { dict set region_of [lindex $item 2] $region_index }
+
+  # Groups by enable and region, small ones merged
+  set groups {}
+  dict for {enable items} $sinks {
+    foreach item $items {
+      set region [list [expr {int([lindex $item 0] / $region_side)}] [expr {int([lindex $item 1] / $region_side)}]]
+      dict lappend groups [list $enable $region] $item
+    }
+  }
+  set merged 0
+  foreach key [dict keys $groups] {
+    set items [dict get $groups $key]
+    if {[llength $items] >= 8} continue
+    set centre [mean_point $items]
+    set target {}
+    set best 1e12
+    dict for {other members} $groups {
+      if {$other eq $key || [lindex $other 0] ne [lindex $key 0] || [llength $members] < 8} continue
+      set gap [distance [mean_point $members] $centre]
+      if {$gap < $best} {
+        set best $gap
+        set target $other
+      }
+    }
+    if {$target eq ""} continue
+    dict lappend groups $target {*}$items
+    dict unset groups $key
+    incr merged
   }
 
-  # Gate copies
+  # Leaves, gates and region drivers
+  set serial 0
   set copies 0
-  set gate_pins {}
-  dict for {gate items} $gated {
-    set first 1
-    foreach group [bisect_items $items $gate_limit $gate_span] {
-      if {$first} {
-        set copy $gate
-        set first 0
+  set region_gates {}
+  set padded {leaf 0 gate 0 region 0}
+  set padding {leaf 0.0 gate 0.0 region 0.0}
+  set first_use {}
+  dict for {key items} $groups {
+    lassign $key enable region
+    set leaves {}
+    foreach cluster [cluster_items $items 100.0] {
+      lassign [load_class $::buffer_classes [net_load $cluster]] cell target
+      set leaf [clock_driver $cell ${clock}_leaf_[incr serial] $cluster]
+      set load [net_load $cluster]
+      if {[class_stub [[$leaf findITerm X] getNet] $target $load] > 0} {
+        dict incr padded leaf
+        dict set padding leaf [expr {[dict get $padding leaf] + $target - $load}]
+      }
+      lappend leaves [list {*}[instance_center $leaf] [dict get $pins $cell] [$leaf findITerm A]]
+    }
+    if {![llength $rtl_gates]} {
+      dict lappend region_gates $region {*}$leaves
+      continue
+    }
+    foreach cluster [cluster_items $leaves 45.0] {
+      set load [net_load $cluster]
+      lassign [load_class $::gate_classes $load] cell target
+      set point [legal_point {*}[mean_point $cluster]]
+      if {$enable eq ""} {
+        set gate [open_gate ${clock}_open_gate_[incr serial] $point $rtl_gates]
+      } elseif {![dict exists $first_use $enable]} {
+        dict set first_use $enable 1
+        set gate $enable
+        place_instance $gate {*}$point
       } else {
-        set copy [copy_gate $gate [$gate getName]_copy[incr copies]]
-        set output [[$copy getFirstOutput] getNet]
-        foreach item $group {
-          set iterm [lindex $item 2]
-          $iterm disconnect
-          $iterm connect $output
-        }
+        set gate [copy_gate $enable [$enable getName]_copy[incr copies]]
+        place_instance $gate {*}$point
       }
-      place_instance $copy {*}[legal_point {*}[mean_point $group]]
-      set votes {}
-      foreach item $group { dict incr votes [dict get $region_of [lindex $item 2]] }
-      set region [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
-      dict lappend gate_pins $region [list {*}[instance_center $copy] [$copy findITerm [dict get $gate_clock_pin $gate]]]
+      $gate swapMaster [[ord::get_db] findMaster $cell]
+      set net [[$gate findITerm GCLK] getNet]
+      $net setSigType CLOCK
+      foreach leaf $cluster {
+        set iterm [lindex $leaf 3]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      if {[class_stub $net $target $load] > 0} {
+        dict incr padded gate
+        dict set padding gate [expr {[dict get $padding gate] + $target - $load}]
+      }
+      dict lappend region_gates $region [list {*}$point [dict get $pins $cell] [$gate findITerm CLK]]
     }
   }
-  puts "$clock: [llength $registers] registers in [llength $regions] regions, [dict size $gated] gates and $copies copies"
-
-  # Register taps
-  set leaves {}
-  set region_index 0
-  foreach region $regions {
-    incr region_index
-    set free {}
-    foreach item $region {
-      if {[lindex $item 3] eq ""} { lappend free $item }
-    }
-    if {[llength $free]} {
-      lappend leaves [clock_tap sky130_fd_sc_hd__clkbuf_16 ${clock}_tap_$region_index $free]
-    }
-    if {[dict exists $gate_pins $region_index]} {
-      lappend leaves [clock_tap sky130_fd_sc_hd__clkbuf_16 ${clock}_gate_tap_$region_index [dict get $gate_pins $region_index]]
+  set drivers {}
+  dict for {region gates} $region_gates {
+    foreach cluster [cluster_items $gates 100.0] {
+      set load [net_load $cluster]
+      lassign [load_class $::buffer_classes $load] cell target
+      set driver [clock_driver $cell ${clock}_region_[incr serial] $cluster]
+      if {[class_stub [[$driver findITerm X] getNet] $target $load] > 0} {
+        dict incr padded region
+        dict set padding region [expr {[dict get $padding region] + $target - $load}]
+      }
+      lappend drivers [list {*}[instance_center $driver] $driver]
     }
   }
-
-  # Macro taps, 10 um out from the pin's edge of the macro
-  set macro_index 0
-  foreach iterm $macro_pins {
-    lassign [pin_center $iterm] x y
-    set box [[$iterm getInst] getBBox]
-    set edges [list \
-      [expr {abs($x - [$box xMin] / $::clock_tree_dbu)}] -10 0 \
-      [expr {abs($x - [$box xMax] / $::clock_tree_dbu)}] 10 0 \
-      [expr {abs($y - [$box yMin] / $::clock_tree_dbu)}] 0 -10 \
-      [expr {abs($y - [$box yMax] / $::clock_tree_dbu)}] 0 10]
-    set nearest 1e12
-    foreach {distance dx dy} $edges {
-      if {$distance < $nearest} {
-        set nearest $distance
-        set offset [list $dx $dy]
-      }
-    }
-    set point [list [expr {$x + [lindex $offset 0]}] [expr {$y + [lindex $offset 1]}] $iterm]
-    lappend leaves [clock_tap sky130_fd_sc_hd__clkbuf_8 ${clock}_macro_tap_[incr macro_index] [list $point]]
+  dict for {level count} $padded {
+    puts [format "%s: %d %s nets given wire to their class, %.2f pF" $clock $count $level [expr {[dict get $padding $level] / 1e3}]]
   }
 
   # Root and trunk
   set root_net [clock_buffer sky130_fd_sc_hd__clkbuf_16 ${clock}_root {*}[root_point $clock] $port_net]
   set root [$block findInst ${clock}_root]
-  trunk_branch $clock $leaves $root_net [instance_center $root]
-  puts "$clock: [llength $leaves] taps, $::clock_tree_serial trunk buffers so far"
+  set plan [trunk_plan $drivers]
+  set depth [expr {[trunk_depth $plan] + [run_repeaters [instance_center $root] [lrange $plan 0 1]]}]
+  set before $::clock_tree_serial
+  trunk_build $clock $plan $root_net [instance_center $root] $depth
+  puts "$clock: [dict size $groups] groups ($merged small ones merged), [llength $drivers] region drivers, $depth trunk buffers on every path"
+  return [list groups [dict size $groups] drivers [llength $drivers] depth $depth]
+}
 
-  set tap_nets {}
-  foreach leaf $leaves {
-    set tap [lindex $leaf 2]
-    if {![regexp {_macro_tap_} [$tap getName]]} { lappend tap_nets [[[$tap getFirstOutput] getNet] getName] }
+# Clock cells of the tree below a net, as {inst parent} from the top; leaf buffers end it.
+proc tree_cells {net parent} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {!([clock_cell_master $master] || ([clock_gate_master $master] && [[$iterm getMTerm] getName] eq "CLK"))} continue
+    lappend cells [list $inst $parent]
+    if {[regexp {_leaf_[0-9]+$} [$inst getName]]} continue
+    set output [[$inst getFirstOutput] getNet]
+    if {$output ne "NULL"} { lappend cells {*}[tree_cells $output $inst] }
   }
-  return $tap_nets
+  return $cells
+}
+
+# Late arrival in ns at an instance's clock input
+proc input_arrival {inst} {
+  set pin [expr {[clock_gate_master [$inst getMaster]] ? "CLK" : "A"}]
+  set value [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} { error "[$inst getName] has no clock arrival" }
+  return $value
+}
+
+# Arrivals at the leaf buffers' inputs: {leaf arrival ...}, the spread and its ends
+proc leaf_arrivals {clock} {
+  set root [[ord::get_db_block] findInst ${clock}_root]
+  set arrivals {}
+  foreach cell [tree_cells [[$root getFirstOutput] getNet] $root] {
+    set inst [lindex $cell 0]
+    if {[regexp {_leaf_[0-9]+$} [$inst getName]]} { dict set arrivals $inst [input_arrival $inst] }
+  }
+  return $arrivals
+}
+
+proc leaf_spread {clock label} {
+  set arrivals [leaf_arrivals $clock]
+  set values [dict values $arrivals]
+  set early [tcl::mathfunc::min {*}$values]
+  set late [tcl::mathfunc::max {*}$values]
+  puts [format "%s: %s, %d leaf inputs, %.3f to %.3f ns, spread %.3f ns" $clock $label [llength $values] $early $late \
+    [expr {$late - $early}]]
+  return [expr {$late - $early}]
+}
+
+# Latest late arrival at the registers and macro pins of each leaf buffer, as the skew
+# check reads them: {leaf arrival ...}
+proc leaf_latest {clock} {
+  set latest {}
+  foreach leaf [dict keys [leaf_arrivals $clock]] {
+    set time -1.0
+    foreach pin [get_pins -of_objects [get_nets [[[$leaf findITerm X] getNet] getName]]] {
+      if {[get_property $pin direction] ne "input" || [regexp {__diode} [get_property [$pin instance] ref_name]]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} { set time [expr {max($time, $arrival)}] }
+    }
+    if {$time < 0} { error "[$leaf getName] clocks no sink" }
+    dict set latest $leaf $time
+  }
+  return $latest
+}
+
+proc sink_spread {clock label} {
+  set values [dict values [leaf_latest $clock]]
+  set early [tcl::mathfunc::min {*}$values]
+  set late [tcl::mathfunc::max {*}$values]
+  puts [format "%s: %s, latest sink of each of %d leaves, %.3f to %.3f ns, spread %.3f ns" $clock $label [llength $values] \
+    $early $late [expr {$late - $early}]]
+  return [expr {$late - $early}]
+}
+
+# Balance by wire
+# Each leaf needs the latest arrival at any sink less that of its own latest sink. Top
+# down, every trunk buffer, region driver, gate and leaf buffer gets wire on its output
+# net for the part of the need that all leaves below it share, less what its parents
+# already give. That net drives only its own branch, so the wire delays nothing else.
+# The delay per fF is the cell's at ss with the stage below it. A round gives 70% of
+# the need, at most the limit below, which keeps a leaf within about its class, and the
+# next round takes the rest. Given in full, the early leaves overshot: the wire's
+# resistance and the slower edge into the next stage add to the cell's own delay, and
+# the latest arrival rose by 0.1 ns a round while the spread stayed at 0.23 ns. Without leaf_wire the leaf nets get none and their need goes to the gate
+# above. Returns the nets given wire.
+set clock_delay_per_ff {sky130_fd_sc_hd__clkbuf_16 1.6 sky130_fd_sc_hd__clkbuf_8 2.6 sky130_fd_sc_hd__clkbuf_4 4.8
+  sky130_fd_sc_hd__sdlclkp_4 5.0 sky130_fd_sc_hd__sdlclkp_2 8.0}
+set clock_stub_limit {sky130_fd_sc_hd__clkbuf_16 120 sky130_fd_sc_hd__clkbuf_8 30 sky130_fd_sc_hd__clkbuf_4 15
+  sky130_fd_sc_hd__sdlclkp_4 10 sky130_fd_sc_hd__sdlclkp_2 10}
+set clock_leaf_stub_limit {sky130_fd_sc_hd__clkbuf_16 15 sky130_fd_sc_hd__clkbuf_8 8 sky130_fd_sc_hd__clkbuf_4 4}
+
+proc balance_by_wire {clock least leaf_wire} {
+  set root [[ord::get_db_block] findInst ${clock}_root]
+  set cells [tree_cells [[$root getFirstOutput] getNet] $root]
+  set arrivals [leaf_latest $clock]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+
+  # Least need below each cell, from the leaves up
+  set need {}
+  foreach cell [lreverse $cells] {
+    lassign $cell inst parent
+    if {[dict exists $arrivals $inst]} { dict set need $inst [expr {$latest - [dict get $arrivals $inst]}] }
+    if {![dict exists $need $inst]} continue
+    set value [dict get $need $inst]
+    dict set need $parent [expr {[dict exists $need $parent] ? min([dict get $need $parent], $value) : $value}]
+  }
+
+  set nets {}
+  foreach cell $cells {
+    lassign $cell inst parent
+    if {![dict exists $need $inst] || (!$leaf_wire && [dict exists $arrivals $inst])} continue
+    set above [expr {$parent ne $root && [dict exists $need $parent] ? [dict get $need $parent] : 0.0}]
+    set delay [expr {[dict get $need $inst] - $above}]
+    if {$delay < $least} continue
+    set master [[$inst getMaster] getName]
+    set limits [expr {[dict exists $arrivals $inst] ? $::clock_leaf_stub_limit : $::clock_stub_limit}]
+    set fF [expr {min(0.7 * $delay * 1e3 / [dict get $::clock_delay_per_ff $master], [dict get $limits $master])}]
+    set net [[$inst getFirstOutput] getNet]
+    if {[add_stub $net $fF] > 0} { lappend nets $net }
+  }
+  return $nets
 }

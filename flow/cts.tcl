@@ -1,4 +1,4 @@
-# Mersey-NSD clock tree: planned trunk and taps, local trees, timing repair at both corners
+# Mersey-NSD clock tree: equal-depth trunk, region drivers, gates and leaves, timing repair at both corners
 
 source flow/setup.tcl
 source flow/padding.tcl
@@ -30,60 +30,68 @@ proc arrival_spread {clock} {
   }
 }
 
-# Gate copies, taps and trunks
-# A gate copy (sdlclkp_4) drives at most 8 registers within 50 um, which keeps its
-# output within the clock-pin slew of 150 ps at tt. With 10 registers one gate read
-# 152 ps before routing, and with 20 registers 3,035 pins were over.
+# Tree
+# Regions are 250 um squares, as in the plan's model on R28's placement. Trunk
+# repeaters stand at most 600 um apart.
 source flow/clock_tree.tcl
 set clock_tree_spacing 600.0
 set clock_tree_serial 0
-set tap_nets [plant_clock clk 160 250 8 50]
-lappend tap_nets {*}[plant_clock pclk 160 250 8 50]
+plant_clock clk 250.0
+plant_clock pclk 250.0
 
-# Local trees below the taps
-# Only the tap nets are built, so the trunk above them stays as placed. The gate
-# copies' outputs are left out, since each drives its own group directly. Dummy loads
-# are turned off, because the tree builder hangs them on leaf nets beside the sinks,
-# and a clock buffer or inverter there makes the leaf net a trunk. In run R19 they sat
-# on 115 of the 157 nets that drove clock cells together with sinks.
-clock_tree_synthesis -clk_nets $tap_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+# The ports drive their roots alone, and every gate of the RTL drives leaf buffers alone.
+set block [ord::get_db_block]
+foreach clock {clk pclk} {
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "${clock}_root"} {
+      error "$clock still drives [[$iterm getInst] getName]"
+    }
+  }
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 arrival_spread clk
 arrival_spread pclk
+leaf_spread clk "as built"
+sink_spread clk "as built"
+sink_spread pclk "as built"
 
-# Delay ladder
-# With a buffer input as the load at the slow corner, these cells give from 0.12 ns
-# less to 0.6 ns more than a clkbuf_16, in steps of 0.07 ns or less up to 0.27 ns.
-set ladder {}
-foreach cell {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2 clkdlybuf4s15_1 clkdlybuf4s18_2
-  clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s25_1 clkdlybuf4s50_2 clkdlybuf4s50_1} {
-  lappend ladder sky130_fd_sc_hd__$cell
-}
-
-# Gate copies within each tap
-foreach clock {clk pclk} { delay_gate_copies $clock $ladder }
-estimate_parasitics -placement
-
-# Trunk balancing
-# Delays at the slow corner with a buffer as the load. A clkdlybuf4s50_1 gives about
-# 0.8 ns there and 0.31 ns at ff_n40C_1v95, close to the trunk's own ratio between the
-# corners. The second round takes up what the first left from the real loads.
-foreach round {1 2} {
-  foreach clock {clk pclk} {
-    set added [balance_trunk $clock {sky130_fd_sc_hd__clkdlybuf4s50_1 0.80e-9 sky130_fd_sc_hd__clkbuf_2 0.20e-9} $round]
-    puts "trunk balance round $round, $clock: $added cells"
-  }
+# Balance by wire at the sinks
+# The placement estimate times clock nets at met3's 0.215 fF/um (the platform's setRC),
+# so the wire is counted at that value here.
+set clock_stub_wire_ff 0.215
+foreach round {1 2 3 4} {
+  set nets [balance_by_wire clk 0.008 1]
+  lappend nets {*}[balance_by_wire pclk 0.008 1]
+  detailed_placement
   estimate_parasitics -placement
+  leaf_spread clk "balance round $round"
+  sink_spread clk "balance round $round, [llength $nets] nets given wire"
+  if {![llength $nets]} break
 }
-foreach pass {1 2} {
-  foreach clock {clk pclk} { puts "tap trim $pass, $clock: [trim_taps $clock $ladder] taps resized" }
-  estimate_parasitics -placement
-}
+sink_spread pclk "balanced"
 arrival_spread clk
 arrival_spread pclk
+
+# Region driver, gate and leaf together by class, at ss with propagated edges
+set classes {}
+foreach leaf [dict keys [leaf_arrivals clk]] {
+  set gate [[[$leaf findITerm A] getNet] getFirstOutput]
+  set gate [$gate getInst]
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  set driver [$driver getInst]
+  set output [get_property [get_pins [$leaf getName]/X] arrival_max_rise]
+  set delay [expr {$output - [input_arrival $driver]}]
+  set key [lmap inst [list $driver $gate $leaf] { string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName] }]
+  dict lappend classes $key $delay
+}
+puts "class table (region driver, gate, leaf: paths, least and most delay from the driver's input to the leaf's output, ns)"
+foreach key [lsort [dict keys $classes]] {
+  set delays [dict get $classes $key]
+  puts [format "  %-36s %5d  %.3f  %.3f" [join $key " "] [llength $delays] [tcl::mathfunc::min {*}$delays] \
+    [tcl::mathfunc::max {*}$delays]]
+}
 
 # Port budgets from the built tree
 set ::clock_tree_built 1
@@ -114,27 +122,13 @@ report_clock_skew -setup
 report_design_area
 
 # Trunk nets for routing
-# Every clock net from a port down to the last buffer ahead of the registers, gates and
-# macros, that is every clock net that drives a clock buffer, inverter or delay cell.
-# Holding a trunk fixes all its cells, so the stage stops on a trunk that also drives
-# registers, gates or macros.
+# Every clock net from the port down to the leaf buffers' inputs, region and gate nets
+# included (flow/clock_nets.tcl). Holding a trunk fixes all its cells, so the stage
+# stops on a trunk that also drives registers or macros.
 set trunk_nets {}
 set mixed_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![regexp {^p?clk_(pad|trunk|root)} [$net getName]]} continue
-  set cells 0
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && [regexp {__clk(buf|dlybuf4s[0-9]+|inv)_} [$master getName]]} {
-      incr cells
-    } else {
-      incr sinks
-    }
-  }
-  if {!$cells} continue
-  if {$sinks} {
+foreach net [clock_trunk_nets] {
+  if {[llength [clock_net_sinks $net]]} {
     lappend mixed_nets [$net getName]
     continue
   }
@@ -142,7 +136,7 @@ foreach net [[ord::get_db_block] getNets] {
   lappend trunk_nets [$net getName]
 }
 if {[llength $mixed_nets]} {
-  error "[llength $mixed_nets] clock nets drive clock cells together with sinks, first [lindex $mixed_nets 0]"
+  error "[llength $mixed_nets] clock trunk nets drive registers or macros too, first [lindex $mixed_nets 0]"
 }
 set channel [open $build/clock_trunk_nets.txt w]
 puts $channel [join [lsort $trunk_nets] \n]

@@ -93,16 +93,17 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl 
 	$(STAGE) -log $(FLOW_BUILD)/logs/4_place.log flow/place.tcl
 	$(STAGE) -log $(FLOW_BUILD)/logs/4_place_timing.log flow/report_timing.tcl
 
-$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_tree.tcl flow/padding.tcl flow/setup.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_tree.tcl flow/clock_nets.tcl flow/padding.tcl flow/setup.tcl $(CONSTRAINTS)
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_cts.log flow/cts.tcl
 
 # Clock trunks routed and held ahead of the signals, from the nets named in
 # clock_trunk_nets.txt when that file exists
-$(FLOW_BUILD)/5_clock_route.odb: $(FLOW_BUILD)/5_cts.odb flow/clock_route.tcl flow/antenna_report.tcl flow/clock_trunk.tcl flow/setup.tcl \
+$(FLOW_BUILD)/5_clock_route.odb: $(FLOW_BUILD)/5_cts.odb flow/clock_route.tcl flow/antenna_report.tcl flow/clock_trunk.tcl flow/clock_nets.tcl \
+  flow/clock_tree.tcl flow/setup.tcl \
   $(wildcard $(FLOW_BUILD)/clock_trunk_nets.txt)
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_clock_route.log flow/clock_route.tcl
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_clock_route.odb flow/grt.tcl flow/clock_trunk.tcl flow/padding.tcl $(CONSTRAINTS)
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_clock_route.odb flow/grt.tcl flow/clock_trunk.tcl flow/clock_nets.tcl flow/padding.tcl $(CONSTRAINTS)
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_1_grt.log flow/grt.tcl
 
 # Detailed routing runs in a session read from a DEF with the clock trunks held as

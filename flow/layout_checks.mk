@@ -4,9 +4,10 @@
 PHYS_REPORTS ?= build/phys
 CHECK_DB ?= $(FLOW_BUILD)/6_final.odb
 CHECK_SPEF ?=
+CHECK_SPEF_PARTIAL ?=
 CHECK_THREADS ?= 4
 CHECK_CORNERS = slow typical fast
-CHECK = CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit
+CHECK = CHECK_SPEF=$(CHECK_SPEF) CHECK_SPEF_PARTIAL=$(CHECK_SPEF_PARTIAL) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit
 CASES = $(PHYS_REPORTS)/cases
 
 # Bad inputs are written from the clock tree database.
@@ -14,16 +15,16 @@ CASE_DB ?= $(FLOW_BUILD)/5_cts.odb
 MAKE_CASE = CASE_DB=$(CASE_DB) CASE_DIR=$(CASES) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit
 
 .PHONY: manufacturability manufacturability-cases clock-skew clock-skew-cases clock-slew clock-slew-cases utilization \
-  ir-drop ir-drop-cases
+  ir-drop ir-drop-cases clock-leaf-spread clock-leaf-spread-cases clock-power clock-power-cases
 
 manufacturability:
 	mkdir -p $(PHYS_REPORTS)
 	REPORT_DIR=$(PHYS_REPORTS) CHECK_DB=$(CHECK_DB) $(CHECK) -log $(PHYS_REPORTS)/manufacturability.log \
 	  scripts/manufacturability.tcl
 
-# The moved cell, the wire on a reserved track and the met2 wire of a trunk must all be
-# listed, the via stack at that trunk's pin must not be, and an unrouted database must
-# fail as not routed.
+# The moved cell, the wire on a reserved track and the met2 wires of a region net and of
+# a trunk must all be listed, the via stack at that trunk's pin must not be, and an
+# unrouted database must fail as not routed.
 manufacturability-cases:
 	mkdir -p $(CASES)
 	$(MAKE_CASE) -log $(CASES)/manufacturability_case.log tests/cases/manufacturability/make_case.tcl
@@ -81,6 +82,40 @@ clock-slew-cases:
 	  echo "the weak buffer passed the clock slew check"; exit 1; fi
 	grep -qF -f $(CASES)/clock_slew.expect $(CASES)/clock_slew_func_slow.txt
 	echo "clock slew cases fail as expected"
+
+# clk arrival at the leaf buffers' inputs at ss, against the trunk stage's limit
+clock-leaf-spread:
+	mkdir -p $(PHYS_REPORTS)
+	rm -f $(PHYS_REPORTS)/clock_leaf_spread.rpt
+	REPORT_DIR=$(PHYS_REPORTS) CHECK_DB=$(CHECK_DB) $(CHECK) -log $(PHYS_REPORTS)/clock_leaf_spread.log \
+	  scripts/clock_leaf_spread.tcl > /dev/null; status=$$?; cat $(PHYS_REPORTS)/clock_leaf_spread.rpt; exit $$status
+
+# A region driver turned into a clkbuf_1 must put the spread over the limit.
+clock-leaf-spread-cases:
+	mkdir -p $(CASES)
+	$(MAKE_CASE) -log $(CASES)/clock_leaf_spread_case.log tests/cases/clock_leaf_spread/weak_region.tcl
+	if $(MAKE) --no-print-directory clock-leaf-spread PHYS_REPORTS=$(CASES)/leaf_spread \
+	  CHECK_DB=$(CASES)/clock_leaf_spread.odb > /dev/null; then \
+	  echo "the weak region driver passed the leaf spread check"; exit 1; fi
+	grep -q "^FAIL spread [0-9.]* ns over 0.28 ns" $(CASES)/leaf_spread/clock_leaf_spread.log
+	echo "clock leaf spread cases fail as expected"
+
+# Clock power at tt with OpenSTA, each enable open as in a sign-off run's activity file
+CLOCK_ACTIVITY ?= build/signoff/full/activity/activity.tcl
+
+clock-power:
+	mkdir -p $(PHYS_REPORTS)
+	CLOCK_ACTIVITY=$(CLOCK_ACTIVITY) REPORT_DIR=$(PHYS_REPORTS) CHECK_DB=$(CHECK_DB) \
+	  $(CHECK) -log $(PHYS_REPORTS)/clock_power.log scripts/clock_power.tcl
+
+# A missing activity file must stop it.
+clock-power-cases:
+	mkdir -p $(CASES)
+	if $(MAKE) --no-print-directory clock-power PHYS_REPORTS=$(CASES)/power CHECK_DB=$(CASE_DB) \
+	  CLOCK_ACTIVITY=$(CASES)/missing_activity.tcl > /dev/null; then \
+	  echo "the clock power ran without an activity file"; exit 1; fi
+	grep -q "^FAIL no activity file" $(CASES)/power/clock_power.log
+	echo "clock power cases fail as expected"
 
 # Starting figure from the synthesized area, final one from 6_final.odb
 utilization:

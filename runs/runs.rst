@@ -60,6 +60,7 @@ R27    sign-off    aeb25ed          +0.066     0.000       +0.057     0         
 R29    ECO split   aeb25ed          --         --          --         --        0      --          --
 R29    sign-off    aeb25ed          +0.064     0.000       +0.057     0         0      1.01        --
 R28    sign-off    aeb25ed          +0.064     0.000       +0.057     0         0      1.01        --
+R31    clock tree  aeb25ed (trial)  +0.112     0.000       +0.094     --        --     --          --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -132,6 +133,10 @@ verdict is SIGNOFF OPEN with only the 'tool:' rows open. The CI flow from a clea
 of commit a666273 with an empty home folder passed all eight checks in 67 minutes,
 beside R28 at the lowest priority.
 
+R31 is the 1.1 clock tree built on R28's placed database by the flow files of the work
+tree that followed commit cd1a13e, through the tree stage, the trunk stage and global
+routing as far as they ran; its row is the tree stage's slack after repair.
+
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
 ``r05_clock_tree_and_routing.rst``, ``r07_routing_and_signoff.rst``,
@@ -142,7 +147,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r18_pin_access_trials.rst``, ``r19_routed_clean.rst``, ``r20_llr_floorplan_trial.rst``,
 ``r21_eco_trial.rst``, ``r22_tree_without_mixed_nets.rst`` (R22 and R23),
 ``r24_trunk_diodes_and_eco_repairs.rst`` (R24 and R25), ``r27_split_round.rst`` (R27
-and R29), ``r28_clean_checkout.rst`` (R28, release 1.0). Pictures:
+and R29), ``r28_clean_checkout.rst`` (R28, release 1.0), ``r31_clock_tree_trial.rst``
+(R31). Pictures:
 ``r03_placed.png`` (R03a), ``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to
 met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
 ``r19_placed.png`` and ``r19_routed.png`` (R19), ``r23_routed.png`` and

@@ -69,8 +69,16 @@ proc read_corner {corner} {
 
 # CHECK_SPEF, or the placement estimate
 # Parasitics go in ahead of the SDC, whose port budgets time the tree as soon as it is read.
+# With CHECK_SPEF_PARTIAL=1 the SPEF holds only the nets routed so far (the clock trunks
+# after the trunk stage), and every other net keeps the placement estimate.
 proc read_parasitics {} {
   if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    if {[info exists ::env(CHECK_SPEF_PARTIAL)] && $::env(CHECK_SPEF_PARTIAL) eq "1"} {
+      source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+      estimate_parasitics -placement
+      read_spef $::env(CHECK_SPEF)
+      return "[file tail $::env(CHECK_SPEF)]+estimate"
+    }
     read_spef $::env(CHECK_SPEF)
     return [file tail $::env(CHECK_SPEF)]
   }

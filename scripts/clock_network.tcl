@@ -23,10 +23,11 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-set roles {port root trunk pad tap gate_tap macro_tap local gate_delay gate other}
+set roles {port root trunk pad tap gate_tap macro_tap local region gate_delay gate leaf other}
 proc role_of {name master} {
   foreach {pattern role} {^p?clk_root$ root ^p?clk_trunk_ trunk ^p?clk_pad_ pad ^p?clk_gate_tap_ gate_tap
-    ^p?clk_macro_tap_ macro_tap ^p?clk_tap_ tap ^p?clk_gate_delay_ gate_delay ^clkbuf_ local} {
+    ^p?clk_macro_tap_ macro_tap ^p?clk_tap_ tap ^p?clk_gate_delay_ gate_delay ^clkbuf_ local
+    ^p?clk_region_ region ^p?clk_leaf_ leaf} {
     if {[regexp $pattern $name]} { return $role }
   }
   if {[regexp {__s?dlclkp_} $master]} { return gate }

@@ -51,26 +51,17 @@ proc rule_result {rule checked problems {reason ""}} {
 }
 
 # Clock trunks on met3 and met4
-# A trunk net drives a clock buffer, inverter or delay cell, whatever else it drives,
-# as in flow/clock_trunk.tcl: the rule's trunk runs from the root to the last buffer
-# before the leaves (review case C5). It reaches each li1 pin through a via stack, so a li1, met1 or met2 shape of a trunk net
-# that lies wholly within stack_reach of the bounding box of one of its own pins counts
-# as via stack. Every other shape off met3 and met4 is an exception. The via enclosures
-# of a stack reach 0.2 um past its access point, and the router's minimum-area patch on
-# met2 a little further.
+# A trunk net has a clock buffer, inverter or delay cell below it, through gates too,
+# as in flow/clock_nets.tcl: the rule's trunk runs from the root to the last buffer
+# before the leaves, so region and gate nets are trunks. It reaches each li1 pin
+# through a via stack, so a li1, met1 or met2 shape of a trunk net that lies wholly
+# within stack_reach of the bounding box of one of its own pins counts as via stack.
+# Every other shape off met3 and met4 is an exception. The via enclosures of a stack
+# reach 0.2 um past its access point, and the router's minimum-area patch on met2 a
+# little further.
+source flow/clock_nets.tcl
 set stack_reach [expr {round(0.5 * $dbu)}]
-set trunks {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && [regexp {__clk(buf|dlybuf4s[0-9]+|inv)_} [$master getName]]} {
-      lappend trunks $net
-      break
-    }
-  }
-}
+set trunks [clock_trunk_nets]
 
 set problems {}
 set unrouted 0

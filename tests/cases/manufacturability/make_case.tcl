@@ -1,9 +1,8 @@
 # Bad input for the manufacturability report, from a database with a clock tree
 #
 # One busy cell is moved against its left neighbour, a met4 wire is drawn on a reserved
-# track, a clock net that drives gate copies and a delay cell gets a met2 wire, and a
-# clock trunk net gets a met2 wire beside the via stack at its pin. The report must list
-# all four. The substrings it must contain go to
+# track, a region driver's net (clock gates only) gets a met2 wire, and a clock trunk
+# net gets a met2 wire beside the via stack at its pin. The report must list all four. The substrings it must contain go to
 # manufacturability.expect, the last of them on exactly one line.
 
 set source_db build/flow/5_cts.odb
@@ -61,37 +60,39 @@ $encoder addPoint $track [expr {$y + round(20 * $dbu)}]
 $encoder end
 lappend expect "[$net getName] met4"
 
-# Net that drives gate copies and a delay cell ahead of the leaves (review case C5)
-# A met2 wire 20 um from its first pin must be listed: the net is a trunk too.
-set mixed NULL
+# Region net with a met2 wire
+# A region driver's net drives only clock gates, whose own nets drive the leaf buffers,
+# so it is a trunk although no clock buffer hangs on it. A met2 wire 20 um from its
+# first pin must be listed.
+set region NULL
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getWire] ne "NULL"} continue
-  set buffers 0
+  set gates 0
   set others 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && [regexp {__clk(buf|dlybuf4s[0-9]+|inv)_} [$master getName]]} {
-      incr buffers
-    } else {
+    if {![$master isBlock] && [regexp {__sdlclkp_} [$master getName]]} {
+      incr gates
+    } elseif {![regexp {__diode_} [$master getName]]} {
       incr others
     }
   }
-  if {$buffers && $others} {
-    set mixed $net
+  if {$gates && !$others} {
+    set region $net
     break
   }
 }
-if {$mixed eq "NULL"} { error "no clock net in $source_db drives both a clock buffer and other cells" }
-set box [[lindex [$mixed getITerms] 0] getBBox]
-set mixed_x [expr {[$box xMax] + round(20 * $dbu)}]
-set mixed_y [expr {([$box yMin] + [$box yMax]) / 2}]
-$encoder begin [odb::dbWire_create $mixed]
+if {$region eq "NULL"} { error "no clock net in $source_db drives clock gates alone" }
+set box [[lindex [$region getITerms] 0] getBBox]
+set region_x [expr {[$box xMax] + round(20 * $dbu)}]
+set region_y [expr {([$box yMin] + [$box yMax]) / 2}]
+$encoder begin [odb::dbWire_create $region]
 $encoder newPath [$tech findLayer met2] ROUTED
-$encoder addPoint $mixed_x $mixed_y
-$encoder addPoint [expr {$mixed_x + round(10 * $dbu)}] $mixed_y
+$encoder addPoint $region_x $region_y
+$encoder addPoint [expr {$region_x + round(10 * $dbu)}] $region_y
 $encoder end
-lappend expect "clock trunks on met3 and met4: [$mixed getName] met2"
+lappend expect "clock trunks on met3 and met4: [$region getName] met2"
 
 # Trunk net with a met2 wire
 # The first trunk gets a via stack from li1 to met3 at the middle of a pin, a met3 wire

@@ -1,0 +1,163 @@
+R31: the 1.1 clock tree on release 1.0's placement
+==================================================
+
+Run R31 builds the clock tree of the 1.1 clock plan on release 1.0's placed database
+(run R28, commit a666273) and compares it with R28's tree on the same placement. Every
+clk sink now passes the same cells: the root, nine clkbuf_16 of trunk, a region driver,
+a clock gate and a leaf buffer. Balance comes from that equal depth and from met3 and
+met4 wire, with no pad or delay cell. Stages ran with 4 threads, one session at a time
+beside the checks.
+
+What was built
+--------------
+
+``flow/clock_tree.tcl`` groups the clk sinks by enable and 250 um region, merges groups
+of fewer than 8 sinks into the nearest group of their enable, and halves each group into
+leaf nets of at most 100 fF, the leaves of a group into gate nets of at most 45 fF and
+the gates of a region into region nets of at most 100 fF (0.156 fF/um of wire, fitted on
+R28's routed gate nets). Each driver's cell comes from its net's load class, and a net
+between classes gets a stub of wire up to the next:
+
+==============  ======================================  ===========
+Level           Class (cell, net load)                  Nets padded
+==============  ======================================  ===========
+leaf buffer     clkbuf_4 25-31, clkbuf_8 48-60,         256
+                clkbuf_16 80-100 fF
+gate            sdlclkp_2 28-32, sdlclkp_4 40-45 fF     252
+region driver   as the leaf buffers                     54
+==============  ======================================  ===========
+
+sdlclkp_1 is not used. The free registers and the 18 SRAM clock pins get always-open
+sdlclkp_4 copies (GATE from a conb_1, SCE on the scan enable of the nearest RTL gate).
+The trunk is planned over the 89 region drivers, with each branch point at the middle
+of its up to four branches and repeaters at most 600 um apart, and every path is given
+the same count of clkbuf_16 by adding short stages on the short runs.
+
+A stub is a diode_2 placed at the distance that gives the missing load, so the router
+draws the wire to it. Balance is done the same way: each leaf needs the latest sink
+arrival at ss less its own latest sink, and top down every trunk buffer, region
+driver, gate and leaf buffer gets wire on its own output net for the need that all its
+leaves share. The tree stage does four rounds on the placement estimate, and the trunk
+stage two more on its extracted trunks (without leaf nets, which are routed later).
+
+The first build gave each round the whole need, counted at 0.156 fF/um. It did not
+converge. The spread at the sinks stayed at about 0.23 ns while the latest arrival rose
+by 0.1 ns a round, because the early leaves overshot: the placement estimate times
+clock wire at met3's 0.215 fF/um, and the slower edge into the next stage adds to the
+cell's own delay. With the wire counted at the estimate's value and 70% of the need
+given a round, the rounds read::
+
+  clk: as built, latest sink of each of 572 leaves, 5.669 to 6.392 ns, spread 0.723 ns
+  clk: balance round 1, 398 nets given wire, ... 6.019 to 6.393 ns, spread 0.374 ns
+  clk: balance round 2, 281 nets given wire, ... 6.152 to 6.397 ns, spread 0.246 ns
+  clk: balance round 3, 160 nets given wire, ... 6.284 to 6.397 ns, spread 0.113 ns
+  clk: balance round 4, 98 nets given wire, ... 6.313 to 6.409 ns, spread 0.095 ns
+
+The trunk rule now takes every clock net with a clock buffer below it, through gates
+too (``flow/clock_nets.tcl``, shared by the tree, the trunk stage and the
+manufacturability report). By that rule the tree has 530 trunk nets, every net from the
+root to the leaf buffers' inputs, and none of them drives a register or macro pin.
+
+Results
+-------
+
+1.0 is R28's databases read with the same scripts. Both trees were read at the tree
+stage's output (5_cts.odb) on the placement estimate, func mode, late rising arrival
+with the SDC's derates, as ``make clock-skew`` reads it (9,810 register and 18 SRAM
+clock pins). Power is OpenSTA at tt with each enable open as on sign-off's workload
+(``make clock-power``). On R28's trunk-stage database, with its extracted trunks over
+the placement estimate, the same method gives 33.60 mW against sign-off's 32.59 mW on
+the final database, so it tracks sign-off within about 3%.
+
+=====================================  ==================================  ==================================
+Figure                                 1.0 (R28)                           1.1 (R31)
+=====================================  ==================================  ==================================
+Clock cells, clk and pclk              3,045                               1,106
+Root and trunk (clkbuf_16)             1 and 105                           1 and 118
+Pads and gate delays                   540                                 none
+Taps, region drivers                   183 taps                            89 (clkbuf_16 34, clkbuf_8 30,
+                                                                           clkbuf_4 25)
+Tree builder's buffers below taps      524 clkbuf_16                       none
+Gates                                  1,676 sdlclkp_4                     316 (sdlclkp_2 254, sdlclkp_4 62)
+Leaf buffers                           none                                572 (clkbuf_16 380, clkbuf_8 173,
+                                                                           clkbuf_4 19)
+pclk                                   16 clkbuf_16                        10 (clkbuf_16 5, clkbuf_8 5)
+Cells from root to a clk sink          14 to 22                            13
+Wire stubs (diode_2)                   none                                about 1,500
+Trunk nets                             759                                 530
+Skew at ss / tt / ff                   0.305 / 0.220 / 0.172 ns            0.092 / 0.074 / 0.063 ns
+Insertion at ss                        7.140 to 7.445 ns                   6.296 to 6.389 ns
+Insertion at tt                        4.081 to 4.301 ns                   3.640 to 3.714 ns
+Insertion at ff                        2.786 to 2.958 ns                   2.500 to 2.563 ns
+Spread at the leaf inputs, ss          --                                  0.092 ns
+Worst clock slew, ss / tt / ff         not read                            0.473 / 0.317 / 0.247 ns
+Clock power, tt (OpenSTA)              33.96 mW                            20.92 mW
+Setup at ss, tree before repair        -0.649 ns                           -0.563 ns
+Hold at ff, tree before repair         -0.250 ns                           -0.190 ns
+Setup at ss, after the tree's repair   +0.082 ns                           +0.112 ns
+Hold at ff, after the tree's repair    +0.086 ns                           +0.094 ns
+Trunk overflow in the trunk stage      2 gcells                            2 gcells, none within 300 um of
+                                                                           the inner corner (1812, 1661),
+                                                                           without the 30 RTL gate nets
+=====================================  ==================================  ==================================
+
+The worst slew of ``make clock-slew`` (both modes, limit 0.75 ns) is at the far end of a
+balance stub (clock_stub_1094), not at a register. The 150 ps at the register clock pins
+at tt was not read separately.
+
+By level, the 1.1 power is 5.48 mW for root and trunk, 2.49 mW for the region drivers,
+3.02 mW for the gates, 9.78 mW for the leaf buffers with the leaf nets and 0.14 mW for
+pclk, so the saving is 13.0 mW (38%) on the same method. On R28's trunk-stage database
+with its extracted trunks the method reads 33.60 mW, and sign-off read 32.59 mW on its
+final database. The R28 column's slack is the tree stage's log (``5_cts.log``), and its
+global-route repair reads -0.102 ns setup at ss and +0.059 ns hold at ff
+(``5_1_grt.log``).
+
+Class table
+-----------
+
+The tree stage reads the delay from each region driver's input to its leaf's output at
+ss, on the placement estimate with propagated edges, by class combination. It spans
+1.277 to 1.458 ns, since the balance wire on region and gate nets is part of it::
+
+  clkbuf_16 sdlclkp_2 clkbuf_16   157 paths  1.289  1.446
+  clkbuf_16 sdlclkp_4 clkbuf_16    54 paths  1.299  1.446
+  clkbuf_8  sdlclkp_2 clkbuf_16   120 paths  1.307  1.434
+  clkbuf_4  sdlclkp_2 clkbuf_4      6 paths  1.337  1.455
+
+Sign-off trial of the always-open gates
+---------------------------------------
+
+Sign-off's lock, design, structure and equiv checks passed on the tree database
+(``-D stage=5_0_tree``): equiv proved the final netlist equal to the synthesized one
+with scan_en and test_mode at 0, so the always-open sdlclkp stays and no delay cell
+stands in for it.
+
+Not done or not checked
+-----------------------
+
+* The tree's trunk list missed the output nets of the 30 RTL gates. They drive leaf
+  buffers, so they are trunks, but they kept the signal type of synthesis, and the trunk
+  rule then took only clock-typed nets (500 listed, 530 by the rule). The trunk stage
+  was stopped in its first detailed routing for that reason. The rule now also takes
+  every net driven by a gate's GCLK, and the tree types the RTL gates' nets as clock.
+  The tree must be built again before the trunk stage (``make cts clock-route grt``).
+* So the trunk stage's balance on the extracted trunks, its spread at the leaf inputs
+  on both extractions, its antenna rounds, global routing with its repair, the skew
+  after clock routing on the nominal and maximum extraction, the clock slew and power
+  on routed trunks, and ``make manufacturability`` after the trunk stage have no 1.1
+  figures.
+* R28's trunk-stage database, with its extracted trunks over the placement estimate
+  (``CHECK_SPEF_PARTIAL=1``), reads 1.342 / 0.787 / 0.552 ns of skew at ss, tt and ff,
+  far from the 0.580 / 0.359 / 0.259 ns of its final database. The cause was not found,
+  so that reading is not used as 1.0's figure after clock routing.
+* The class table was read at ss only. tt and ff were to come from
+  ``scripts/clock_network.tcl``, whose session on the tree database ended without its
+  tables and was not run again.
+* The equal-depth trunk puts nine trunk stages on every path where the plan counted
+  eight, and the balance wire adds about 0.45 ns, so the insertion at ss is 6.3 ns
+  against the plan's 5.2 ns. The 1.1 insertion, the port budgets and the integration
+  notes were not updated.
+* gatesim and ``make four-state`` were not run on a 1.1 netlist, and no sign-off run
+  was made beyond the lock, design, structure and equiv trial.
+* The plan's Clock tree section still describes 1.0's tree.
