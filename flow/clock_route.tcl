@@ -75,6 +75,7 @@ proc check_trunk_routes {trunks drc_report} {
   puts "clock trunk routing: $violations violations, [llength $open_nets] nets without wires"
   if {$violations || [llength $open_nets]} { error "clock trunks not routed clean" }
 }
+file delete $build/reports/5_clock_route_congestion.rpt
 global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $build/reports/5_clock_route_congestion.rpt
 
@@ -90,16 +91,22 @@ foreach blockage [$block getBlockages] {
 if {$notch eq ""} { error "no hard blockage for the notch" }
 set corner_x [expr {[$notch xMin] / double([$block getDbUnitsPerMicron])}]
 set corner_y [expr {[$notch yMin] / double([$block getDbUnitsPerMicron])}]
-set channel [open $build/reports/5_clock_route_congestion.rpt]
+# The global router writes the report only when some gcell overflows, so the stage
+# removes any old one first and reads a missing one as no overflow.
+set congestion_text ""
+if {[file exists $build/reports/5_clock_route_congestion.rpt]} {
+  set channel [open $build/reports/5_clock_route_congestion.rpt]
+  set congestion_text [read $channel]
+  close $channel
+}
 set overflow 0
 set near_corner {}
-foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $channel]] {
+foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $congestion_text] {
   incr overflow
   if {abs(($x0 + $x1) / 2 - $corner_x) <= 300 && abs(($y0 + $y1) / 2 - $corner_y) <= 300} {
     lappend near_corner [format "(%.1f, %.1f)" $x0 $y0]
   }
 }
-close $channel
 puts [format "clock trunk overflow: %d gcells, %d within 300 um of the inner corner (%.0f, %.0f)%s" $overflow \
   [llength $near_corner] $corner_x $corner_y [expr {[llength $near_corner] ? ": [join $near_corner {, }]" : ""}]]
 
