@@ -360,8 +360,11 @@ specified in the interface.
 Modes are ``func`` (test_mode = scan_en = 0) and ``shift`` (both 1 by case analysis, both
 clocks at 20 MHz). In shift, test_mode bypasses the reset synchronizers and scan_en
 opens every clock gate. Eight scan chains are stitched by location after global
-placement: chains 0 to 6 on clk, balanced at 1,403 or 1,404 flops, and chain 7 on pclk
-(86 flops), so no chain mixes clocks.
+placement, chains 0 to 6 on clk in vertical bands of equal count and chain 7 on pclk,
+so no chain mixes clocks. In release 1.0's final database (R28) the clk chains hold
+1,401 or 1,402 flops and chain 7 holds 86, 9,896 scan flops in all. Release 1.1 keeps
+the 9,896 flops, since its RTL is unchanged, and its chain lengths are read from its
+own placed database.
 
 Clock gates (``nsd_clock_gate``, sdlclkp with SCE on scan_en) sit at every configuration
 register write enable and each shadow copy load (28 in the register bank), on the
@@ -371,115 +374,285 @@ on the impulse detector (open while any stage holds a carrier, design review R4)
 Clock tree
 ~~~~~~~~~~
 
-Both clocks get a planned tree from ``flow/cts.tcl`` and ``flow/clock_tree.tcl``. The
-root is a clkbuf_16 beside the pin, 12 um inside the edge and in the middle of the
-channel in front of it (clk at about (12, 1511) um, between the second and third macro
-of the west column). Without it the board's driver (buf_4 in the constraints) would see
-the whole run to the first branch point.
+Release 1.1 replaces 1.0's clock tree to save clock power, as the clock plan for 1.1
+proposes. The flow builds both trees itself, in ``flow/cts.tcl`` with
+``flow/clock_tree.tcl``, and the tool's tree builder is no longer used. Where the tree
+as built differs from that plan (nine trunk stages rather than eight, for one), this
+section follows the flow. Every clk sink passes the same sequence of cells:
 
-Flat synthesis gives one clock gate for each enable, however many registers it drives
-(``u_detect_gate`` alone clocks 6,756), and a gated branch that spans the block can't
-be balanced against the free registers. So each gate's registers are split into groups
-of at most 8 registers within 50 um, and every group gets its own copy of the gate
-(the same sdlclkp_4 on the same CLK, GATE and SCE nets) at its middle. A copy is the
-same logic as its gate, and every register keeps its enable and its scan path.
-With groups of 20, the copies broke the 150 ps clock-pin slew at tt on 3,035 pins, and
-with groups of 10 one copy read 152 ps before routing.
+#. the root, a clkbuf_16 beside the pin,
+#. the trunk, with the same number of clkbuf_16 on every path (nine in run R31),
+#. a region driver,
+#. a clock gate, which is the RTL's gate, a copy of it or an always-open gate,
+#. a leaf buffer, which drives the registers and SRAM clock pins.
 
-The registers of a clock, gated or not, are split into regions of at most 160 registers
-and 250 um. Each region gets two taps (clkbuf_16): one drives its free registers, the
-other the gate copies that clock most of their registers there. Each SRAM clock pin has
-a clkbuf_8 tap 10 um out from the pin. The tree builder builds only the tap nets
-(``clock_tree_synthesis -clk_nets``), so what lies above the taps stays as placed.
+That makes 13 cells from the root to a register, against 14 to 22 in release 1.0
+(R28). Balance comes from the equal depth, from equal loads at each level and from
+wire, so the tree has no pads, delay cells or trimmed taps. It must keep the skew within
+0.6 ns at every corner on both the nominal and the maximum extraction, the slew within
+150 ps at the register clock pins at tt, and the SDC's 0.75 ns at every clock pin.
 
-The trunk runs from the root to the taps. Each branch point is a clkbuf_16 at the mean
-of the taps below it and drives up to four branches, split at the median across the
-longer side. A branch longer than 600 um gets clkbuf_16 repeaters, on whichever of its
-two L shapes keeps them in rows rather than on macros, so the trunk runs in the
-channels and over the logic. The trunk nets are every clock net that drives a clock
-buffer, inverter or delay cell, from the port down to the last buffer ahead of the
-registers, gates and macros. No clock net drives both kinds of load, so that holding a
-trunk fixes only clock cells: the tree builder's dummy loads are turned off, and the
-stage stops on a net that mixes them. It lists the trunks in ``clock_trunk_nets.txt``
-for the routing, which keeps them on met3 and met4.
+The root stands 12 um inside the die edge in front of its pin. Where the pin faces a
+channel between macros, the root moves along the edge to the middle of that channel,
+which puts clk's root between u_sym1 and u_chan0 at about (12, 1495) um. Without it the
+board's driver (buf_4 in the constraints) would see the whole run to the first branch
+point.
 
-The branches differ in length and the trees below the taps in depth, so the taps are
-balanced on the latest late arrival of their registers at ss_100C_1v60, as the skew
-check reads it. The late derate on an SRAM clock pin is larger than on a register's,
-so a midway arrival would have put the macros 0.3 ns early. Three steps do it.
+The sinks of a clock are grouped by enable and by region. The enable is the RTL gate
+that clocks the sink, or none for a free register or an SRAM clock pin, and a region is
+a 250 um square. A group of fewer than 8 sinks joins the nearest group of the same
+enable. Each group is then halved at the median across its longer side until a driver
+in the middle of each part carries no more than its limit, level by level from the
+sinks up:
 
-#. Within each gate tap, a light gate copy (one to a few registers) is about 0.25 ns
-   faster than a full one, so a copy 0.1 ns or more early gets a delay cell ahead of
-   its CLK. The delay cell takes the copy off its leaf net and is driven from the net
-   ahead of the leaf buffer, in place of that buffer, so both nets stay pure.
-#. From the root down, every branch gets a chain of clkdlybuf4s50_1 (0.8 ns) and
-   clkbuf_2 (0.2 ns) for the part of the delay that all taps below it lack, rounded
-   down. Two rounds take up the real loads.
-#. The rest is taken by the tap cell itself, chosen from a ladder of clock buffers and
-   delay cells that give from 0.12 ns less to 0.6 ns more than a clkbuf_16.
+===============  ==========================================  =========
+Driver           Loads                                       Most load
+===============  ==========================================  =========
+leaf buffer      registers and SRAM clock pins of one group  100 fF
+gate             leaf buffers of one group                   45 fF
+region driver    gates of one region                         100 fF
+===============  ==========================================  =========
 
-A resize drops the estimated parasitics of the cell's nets until they are estimated
-again, which reads about 0.1 ns early, so every trial is read after a resize. The SDC
-is read again once the tree is built, so that every port budget counts from the tree's
-mean arrival.
+The load of a net is its pins plus 0.156 fF per um of the rectilinear spanning tree
+from a driver at the pins' mean. That figure was fitted on R28's 1,676 routed gate
+nets, so the split follows what routing will give rather than the placement estimate.
+A register clock pin counts 1.85 fF and an SRAM clock pin 6.89 fF.
 
-On the placement of run R11 the planned tree reads 0.335 ns of skew at ss_100C_1v60,
-0.257 ns at tt_025C_1v80 and 0.190 ns at ff_n40C_1v95 (``make clock-skew``, estimated
-wires, macro clock pins included), 6.65 to 6.99 ns of latency at ss, and at most
-0.131 ns of slew at a register or macro clock pin at tt. It has 1,657 gate copies, 192
-taps, 111 trunk buffers and 311 balancing cells (run R15). Built without mixed nets on
-the R19 placement, the tree reads 0.305 ns at ss on the placement estimate, and on the
-routed database of run R23, with the platform's single extraction model, 0.714 ns at ss
-(6.659 to 7.373 ns), 0.428 ns at tt and 0.296 ns at ff. The slow corner misses the
-0.6 ns target there, so the balance of the routed trunk is still open.
+Flat synthesis gives one gate for each enable however many registers it drives
+(``u_detect_gate`` alone clocks 6,744 in R28). The tree gives every gate net of a group
+its own gate. The RTL gate takes the first, and each further one is a copy (the same
+logic on the same CLK, GATE and SCE nets), so an enable gets one gate in each region
+where it has registers, and a second or third only where 45 fF would not hold its
+leaves. Every register keeps its enable and its scan path. The free registers and the
+18 SRAM clock pins get always-open gates, so that they pass the same cells as the gated
+ones. Each is an sdlclkp with GATE tied high by a conb_1 beside it and SCE on the scan
+enable of the nearest RTL gate. Sign-off's lock, design, structure and equivalence
+checks pass on R31's tree database with these gates in it (design review, case K5), so
+no buffer stands in for them. pclk has no gates, and its leaf buffers hang from its
+region drivers.
 
-A clock net that drives a clock buffer, inverter or delay cell is a trunk, since the
-rule's trunk runs from the root to the last buffer before the leaves; a net that drives
-only registers, macros and gates is a leaf net. The manufacturability report checks
-every trunk by that rule. In the R19 tree, 157 nets drove clock cells together with
-sinks (the tree builder's dummy loads on 115 of them, the delay cells of light gate
-copies on the rest). Held, their registers and gates were fixed cells and repair at
-global routing failed on them, and left unheld they were routed on met1 and met2 (review
-case C5). The tree is now built without such nets. In run R07, where only global routing
-was given their layers, the detailed router left met1 and met2 wires on
-3,545 of 4,648 trunks. So we route them first, in a stage of their own between the tree
-and global routing (``flow/clock_route.tcl``). Every cell on a trunk first gets a site
-of padding on each side, since two trunk pins side by side under a strap left a spacing
-violation between their via stacks that the router could not clear. Global and detailed
-routing then see only the trunk nets and only met3 and met4, so a trunk reaches each li1
-pin through a via stack and nowhere else leaves those layers. The detailed router would
-reroute them with the signals whatever their wire type, so the stage then makes each
-trunk a special net with its shapes as special wires and fixes its cells. The routing
-stage turns them back into ordinary routed nets after its last pass. The trunk stage
-was run on the tree of run R08 (4,988 trunk nets, no met1 or met2 outside the via
-stacks at pins). In a session read from the database, the router crashed in its
-access-point write with the trunks held so (runs R13, R16), as the sign-off notes say
-it does.
-The routing stage therefore writes the global routes and a DEF, in which each trunk is
-a special net with its pins and its wire as special wires (``flow/route_export.tcl``,
-``flow/route_def.py``), routes in a session read from that DEF (``flow/route.tcl``),
-puts each trunk's regular entry back into the routed DEF and reads the result
-(``flow/route_import.tcl``). On the R14 routes it ran 20 rounds without a crash (run
-R17), and on the layout of commit e28a866 it left no router violation after six rounds
-(run R19). During routing, met4 obstructions cover the 0.62 um band between the turned
-macros' pin stubs, which the router otherwise used to reach a stub from below (run
-R20), and the import removes them again. A planned tree lists its trunk nets in
-``build/flow/clock_trunk_nets.txt``, one a line, and otherwise every trunk of the built
-tree is routed. The copy of a trunk into special wires also takes the router's
-minimum-area patches from the DEF, since a signal routed beside a missing patch broke
-m3.2 in run R19.
+Each driver's cell is chosen by the load on its net, from classes within which a
+level's delay stays within about 25 ps for buffers and 38 ps for gates at ss. A net
+that falls short of a class is given wire up to that class's least load.
+
+=============  ================================================  ===============
+Level          Cell and net load                                 Nets given wire
+                                                                 in R31
+=============  ================================================  ===============
+leaf buffer    clkbuf_4 25 to 31 fF, clkbuf_8 48 to 60 fF,       256
+               clkbuf_16 80 to 100 fF
+gate           sdlclkp_2 28 to 32 fF, sdlclkp_4 40 to 45 fF      252
+region driver  as the leaf buffer                                54
+=============  ================================================  ===============
+
+sdlclkp_1 is not used, because its slow edge moves the leaf below it by 16.5 ps per fF
+at ss (design review, case K12). In R31 the path from a region driver's input to its
+leaf buffer's output reads 1.277 to 1.458 ns at ss, balance wire included.
+
+The wire is added as a stub. A stub is a diode_2 placed so far from the net's nearest
+pin that the route to it adds the missing load. The diode only gives the router a pin to
+reach, and its own 1 fF counts as load. Of the four directions from the driver, the one
+whose legal point comes closest to the wanted length is taken, and a stub shorter than
+5 um is left out. Balance uses the same stubs, and R31's tree has about 1,500 of them.
+
+The tree is balanced on the latest late arrival among the sinks of each leaf buffer at
+ss, as ``make clock-skew`` reads it (the SDC's derates, func mode). A leaf needs the
+latest arrival of all leaves less its own. From the root down, every trunk buffer,
+region driver, gate and leaf buffer gets a stub on its output net for the part of the
+need that all leaves below it share, less what the cells above it already give. The net
+drives only its own branch, so the wire delays nothing else. A round gives 70% of that
+need, sized by the cell's delay per fF at ss and capped per cell, and the next round
+takes the rest.
+
+==========  ===============  ==========================
+Cell        ps per fF at ss  Most wire a round
+==========  ===============  ==========================
+clkbuf_16   1.6              120 fF (15 fF on a leaf net)
+clkbuf_8    2.6              30 fF (8 fF on a leaf net)
+clkbuf_4    4.8              15 fF (4 fF on a leaf net)
+sdlclkp_4   5.0              10 fF
+sdlclkp_2   8.0              10 fF
+==========  ===============  ==========================
+
+Given the whole need at once, the early leaves overshot, since the wire's resistance and
+the slower edge into the next stage add to the cell's own delay. The latest arrival then
+rose by 0.1 ns a round while the spread stayed at 0.23 ns (R31). The tree stage runs up
+to four rounds on the placement estimate, for needs of 8 ps or more, and counts the
+wire at the 0.215 fF/um that the estimate gives met3. In R31 the spread of the leaves'
+latest sinks at ss went from 0.723 ns as built to 0.374, 0.246, 0.113 and 0.095 ns. The
+trunk stage adds up to two rounds on its extracted trunks (see below).
+
+The trunk runs from the root to the region drivers. Each branch point drives up to four
+branches. Its drivers are halved at the median across the longer side of their extent
+and each half again, and it stands in the middle of its branches' own points. A run
+longer than 600 um gets clkbuf_16 repeaters evenly along it, on whichever of its two L
+shapes needs the smaller moves to put them on rows, so the trunk runs in the channels
+and over the logic. Every cell of the tree goes to the nearest point of a row, 10 um
+clear of its ends, so that it stands in a channel or beside a macro rather than on one.
+Every path then gets the same count of clkbuf_16 from the root to its region driver,
+and a run that is shorter than the deepest one at its level gets more repeaters, as
+short stages. In R31 that is nine on every path and 118 in all, above 89 region
+drivers.
+
+A trunk net is a clock net with a clock buffer, inverter or delay cell below it,
+directly or through clock gates. The rule's trunk runs from the root to the last buffer
+before the leaves, so the port and root nets, the trunk, the region nets and the gate
+nets are all trunks. Only a leaf buffer's net to its registers, SRAM pins and stubs is a
+leaf net, and it stays a regular net that is routed with the signals. The tree stage,
+the trunk stage, global routing and the manufacturability report take this one
+definition from ``flow/clock_nets.tcl``, and the report finds every trunk shape off
+met3 and met4 outside the via stacks at its pins. The definition also takes every net
+driven by a gate's GCLK, whatever its signal type, because the RTL gates' output nets
+keep the type that synthesis gave them and R31's first trunk list missed all 30. A net
+is not a trunk just because a clock buffer drives it, since repair puts clkbuf cells on
+signal nets too (scan enable, for one).
+
+No trunk may drive a register or macro pin as well. Holding such a net fixes its
+registers, and repair at global routing then failed on them (run R19, design review
+case C5). Besides their stubs, region nets drive only gates and gate nets only leaf
+buffers. The tree stage stops on any trunk with another load, and on a clock port that drives anything but its
+root. It types every trunk as a clock net and lists them in
+``build/flow/clock_trunk_nets.txt``, one a line. R31's tree has 530 of them.
+
+Once the tree is balanced, the stage reads the SDC again with propagated clocks. Every
+port delay then names as its reference pin the clock pin of the register whose arrival
+lies nearest the mean, so the port budgets count from the built tree's mean arrival.
+Every later stage reads the SDC the same way, on its own parasitics. R31's tree arrives
+6.30 to 6.39 ns after the pin at ss on the placement estimate, and its leaves' latest
+sinks 5.03 to 5.22 ns on the routed trunks of the trunk stage (nominal extraction). The
+integration notes (Clock latency and skew) still give 1.0's insertion, and take 1.1's
+once a 1.1 database is signed off (design review, case K7).
+
+Repair then works on the built tree. Design repair (slew, capacitance and fanout) comes
+first, and the tree database ``5_0_tree.odb`` is written after it. Setup repair follows
+with a 0.05 ns margin on half of the violating endpoints, then hold repair with a
+0.10 ns margin for the routed parasitics. The stage legalizes, stops on any placement
+violation and writes ``5_cts.odb`` with the trunk list.
+
+In run R07, where only global routing was given the trunks' layers, the detailed router
+left met1 and met2 wires on 3,545 of 4,648 trunks. So we route them first, in a stage
+of their own between the tree and global routing (``flow/clock_route.tcl``), which stops
+unless its list names as many nets as the rule finds. Every cell on a trunk first gets
+a site of padding on each side, since two trunk pins side by side under a strap left a
+spacing violation between their via stacks that the router could not clear. In 1.1
+that covers the gates, leaf buffers and stubs as well. Global and detailed routing then
+see only the trunk nets and only met3 and met4, so a trunk reaches each li1 pin through
+a via stack and nowhere else leaves those layers. A held wire cannot be repaired later,
+so the stage stops on any router violation or unrouted trunk.
+
+The global route of this session carries only the trunks, so its overflow is theirs.
+The region and gate nets with their wire to class share met3 and met4 with the straps
+and reserved tracks, worst at the inner corner of the L (the notch's lower left corner
+at (1812, 1661) um). The stage therefore reports the overflow with every gcell within
+300 um of that corner listed (design review, case K13), but does not stop on it.
+
+The routed trunks are then extracted at the kit's nominal rules and timed at ss, with
+the leaf nets on the placement estimate. Up to two rounds of balance give the early
+branches wire on their trunk, region and gate nets, for needs of 15 ps or more, and
+each round routes the changed trunks again incrementally. The new stubs are legalized
+on a site of padding with every other cell locked, and only those trunks lose their
+wires. pclk is not balanced again here.
 
 A held trunk gets no diode from the antenna repairs that come after it, which see only
 regular nets. In run R23, sign-off found 46 trunks over the met3 side-area ratio at a
-clock buffer's input, up to 10.4 times the limit of 400 that holds without a diode:
-there a met3 piece reaches the input before met4 joins it to its driver. So the trunk
+clock buffer's input, up to 10.4 times the limit of 400 that holds without a diode.
+There a met3 piece reaches the input before met4 joins it to its driver. So the trunk
 stage checks its own routes for antennas, puts a diode beside each input over the
-ratio, with every other cell locked and a site of padding on the diode, and routes those
-trunks again incrementally, until no trunk input is over (at most five rounds). A diode
-lifts the limit to about 2,900 and each further diode by about 170. Routing every trunk
-again in each round broke the rule elsewhere (54, 13, 8 and 5 pins over in four rounds,
-run R24); routing only the changed trunks went from 54 pins over to 22, 6, 1, 1 and
-none, with 84 diodes in five rounds.
+ratio, with every other cell locked and a site of padding on the diode, and routes
+those trunks again incrementally, until no trunk input is over. After five rounds of
+diodes it stops. A diode lifts the limit to about 2,900 and each further diode by about
+170. Routing every trunk again in each round broke the rule elsewhere (54, 13, 8 and 5
+pins over in four rounds, run R24), and routing only the changed trunks went from 54
+pins over to 22, 6, 1, 1 and none, with 84 diodes in five rounds.
+
+After the antenna rounds, the spread of the clk arrival at the leaf buffers' inputs at
+ss must be within 0.28 ns on both the nominal and the maximum extraction, or the stage
+stops, since a miss found after the trunks are held would mean routing them again. The
+limit is what the skew budget of the clock plan for 1.1 (Skew budget) gives the trunk,
+the region drivers and the gates at ss, out of the 0.6 ns of skew.
+``make clock-leaf-spread`` reads the same spread against the same limit on any
+database.
+
+The detailed router would reroute the trunks with the signals whatever their wire type,
+so the stage then makes each trunk a special net with its shapes as special wires,
+removes its guides and fixes every cell on it, the gates and leaf buffers included.
+The regular wire stays with it, for the global router to count as used capacity and
+for the routing stage to restore after its last pass.
+
+Run R31 built the 1.1 tree on release 1.0's placed database and read both trees with the
+same scripts at the tree stage's output, on the placement estimate, in func mode, over
+9,810 register and 18 SRAM clock pins. Clock power is OpenSTA's at tt with each enable
+open as on sign-off's workload (``make clock-power``). On R28's trunk-stage database
+this method reads 33.60 mW, against sign-off's 32.59 mW on 1.0's final database. The
+slack rows give the tree before timing repair, after the tree stage's repair and after
+global-route repair. The last comes from R31's second run of the trunk stage and
+global routing, after the trunk rule took in the RTL gates' output nets.
+
+=================================  ========================  ==========================
+Figure                             1.0 (R28)                 1.1 (R31)
+=================================  ========================  ==========================
+clock cells, clk and pclk          3,045                     1,106
+root and trunk (clkbuf_16)         1 and 105                 1 and 118
+pads and gate delay cells          540                       none
+taps or region drivers             183 taps                  89 (clkbuf_16 34,
+                                                             clkbuf_8 30, clkbuf_4 25)
+buffers below the taps             524 clkbuf_16             none
+gates                              1,676 sdlclkp_4           316 (sdlclkp_2 254,
+                                                             sdlclkp_4 62)
+leaf buffers                       none                      572 (clkbuf_16 380,
+                                                             clkbuf_8 173, clkbuf_4 19)
+pclk                               16 clkbuf_16              10 (clkbuf_16 5,
+                                                             clkbuf_8 5)
+cells from the root to a clk sink  14 to 22                  13
+wire stubs (diode_2)               none                      about 1,500
+trunk nets                         759                       530
+clock power at tt                  33.96 mW                  20.92 mW
+skew at ss / tt / ff               0.305 / 0.220 / 0.172 ns  0.092 / 0.074 / 0.063 ns
+insertion at ss                    7.140 to 7.445 ns         6.296 to 6.389 ns
+insertion at tt                    4.081 to 4.301 ns         3.640 to 3.714 ns
+insertion at ff                    2.786 to 2.958 ns         2.500 to 2.563 ns
+spread at the leaf inputs at ss    no leaf buffers           0.092 ns
+worst clock slew at ss / tt / ff   not read                  0.473 / 0.317 / 0.247 ns
+setup ss / hold ff, before repair  -0.649 / -0.250 ns        -0.563 / -0.190 ns
+setup ss / hold ff, after repair   +0.082 / +0.086 ns        +0.112 / +0.094 ns
+setup ss / hold ff, global route   -0.102 / +0.059 ns        -0.125 / +0.095 ns
+trunk overflow in the trunk stage  2 gcells                  2 gcells
+=================================  ========================  ==========================
+
+By level, the 1.1 clock power is 5.48 mW in the root and trunk, 2.49 mW in the region
+drivers, 3.02 mW in the gates, 9.78 mW in the leaf buffers with the leaf nets and
+0.14 mW in pclk, so the saving is 13.0 mW (38%) on the same method. The worst clock slew
+of the tree stage is at the far end of a balance stub, not at a register.
+
+On R31's tree the trunk stage routed and held the 530 trunks without a violation and put
+36 diodes on trunk inputs in four antenna rounds. None of its 2 gcells of overflow lies
+within 300 um of the inner corner, and its check at the leaf inputs passed on both
+extractions. With the leaf nets estimated, the leaves' latest sinks then arrive at ss
+5.026 to 5.224 ns after the pin on the nominal extraction (0.197 ns apart) and 5.144 to
+5.354 ns on the maximum one (0.209 ns). On the global-route database, on the placement
+estimate, ``make clock-skew`` reads 0.244, 0.153 and 0.112 ns at ss, tt and ff and
+``make clock-slew`` 0.264 ns at worst (an SRAM clock pin), both passing.
+
+R31 stopped after global routing. Skew and slew on both extractions of a routed 1.1
+database, clock power on routed wires, the 150 ps at the register clock pins at tt, the
+manufacturability report, gate-level simulation and the four-state check are still to
+be read on 1.1. For comparison, R28's final database reads 0.580, 0.359 and 0.259 ns of
+skew at ss, tt and ff (0.565, 0.357 and 0.263 ns on the maximum extraction) and 6.70 to
+7.28 ns of insertion at ss.
+
+The routing stage keeps the trunks held. In a session read from the database, the
+router crashed in its access-point write with the trunks held so (runs R13, R16), as
+the sign-off notes say it does. The routing stage therefore writes the global routes and
+a DEF, in which each trunk is a special net with its pins and its wire as special wires
+(``flow/route_export.tcl``, ``flow/route_def.py``), routes in a session read from that
+DEF (``flow/route.tcl``), puts each trunk's regular entry back into the routed DEF and
+reads the result (``flow/route_import.tcl``). On the R14 routes it ran 20 rounds without
+a crash (run R17), and on the layout of commit e28a866 it left no router violation after
+six rounds (run R19). During routing, met4 obstructions cover the 0.62 um band between
+the turned macros' pin stubs, which the router otherwise used to reach a stub from below
+(run R20), and the import removes them again. The copy of a trunk into special wires
+also takes the router's minimum-area patches from the DEF, since a signal routed beside
+a missing patch broke m3.2 in run R19.
 
 The routed block then gets three ECO rounds in repair mode and a last one in split mode
 (``flow/eco.tcl``). Each repair round reads the parasitics
@@ -741,16 +914,18 @@ Verilator from random register values and once in Icarus from unknown ones, wher
 unknown at scan_out after the flush fails as well. pclk runs at 70 ns against clk's
 50 ns, so a flop on the wrong clock would drop or repeat bits.
 
-The clock gates use the kit's sdlclkp model as it is. In the placed database 8,938 of
-the 9,908 scan flops are clocked through one of its 30 instances, and all of them shift.
+The clock gates use the kit's sdlclkp model as it is. In release 1.0's final database
+(R28), 8,926 of the 9,896 scan flops are clocked through one of the 30 RTL gates or
+their copies, and all of them shift. In 1.1 the free clk flops pass an always-open
+sdlclkp as well (Clock tree). The chains of 1.0:
 
-=====  =====  ======  =====================
-Chain  Clock  Length  Placed database
-=====  =====  ======  =====================
-0-5    clk    1,403   pass
-6      clk    1,404   pass
-7      pclk   86      pass
-=====  =====  ======  =====================
+==========  =====  ======  ===========
+Chain       Clock  Length  Shift (R28)
+==========  =====  ======  ===========
+0, 1, 3, 5  clk    1,401   pass
+2, 4, 6     clk    1,402   pass
+7           pclk   86      pass
+==========  =====  ======  ===========
 
 The Verilator build takes about 3 minutes and each shift 4 s. The Icarus run takes about
 9 minutes. ``make scan-shift-cases`` writes three broken netlists with

@@ -85,11 +85,11 @@ pclk                                   16 clkbuf_16                        10 (c
 Cells from root to a clk sink          14 to 22                            13
 Wire stubs (diode_2)                   none                                about 1,500
 Trunk nets                             759                                 530
-Skew at ss / tt / ff                   0.305 / 0.220 / 0.172 ns            0.092 / 0.074 / 0.063 ns
-Insertion at ss                        7.140 to 7.445 ns                   6.296 to 6.389 ns
-Insertion at tt                        4.081 to 4.301 ns                   3.640 to 3.714 ns
-Insertion at ff                        2.786 to 2.958 ns                   2.500 to 2.563 ns
-Spread at the leaf inputs, ss          --                                  0.092 ns
+Skew at ss / tt / ff                   0.305 / 0.220 / 0.172 ns            0.095 / 0.077 / 0.064 ns
+Insertion at ss                        7.140 to 7.445 ns                   6.294 to 6.389 ns
+Insertion at tt                        4.081 to 4.301 ns                   3.638 to 3.714 ns
+Insertion at ff                        2.786 to 2.958 ns                   2.498 to 2.563 ns
+Spread at the leaf inputs, ss          --                                  0.103 ns
 Worst clock slew, ss / tt / ff         not read                            0.473 / 0.317 / 0.247 ns
 Clock power, tt (OpenSTA)              33.96 mW                            20.92 mW
 Setup at ss, tree before repair        -0.649 ns                           -0.563 ns
@@ -133,20 +133,37 @@ Sign-off's lock, design, structure and equiv checks passed on the tree database
 with scan_en and test_mode at 0, so the always-open sdlclkp stays and no delay cell
 stands in for it.
 
+Trunk stage and global routing
+------------------------------
+
+With the trunk rule mended, ``make cts clock-route grt`` ran again at 4 threads on the
+same placement, with the flow files of commit 06327de. The table above reads the rebuilt
+tree for skew, insertion, spread and slack; cell counts and power are the first build's.
+The trunk stage routed and held 530 trunk nets with no violation, its leaf-input spread
+(the figure it checks against 0.28 ns) was 0.181 ns on the nominal and 0.196 ns on the
+maximum extraction, put 36 diodes on trunk inputs in four antenna rounds, and read on
+its routed trunks at ss::
+
+  clk: routed trunks, nom extraction, leaf nets estimated, final, latest sink of each of 572 leaves, 5.026 to 5.224 ns, spread 0.197 ns
+  clk: routed trunks, nom extraction, final, 572 leaf inputs, 4.693 to 4.874 ns, spread 0.181 ns
+  clk: routed trunks, max extraction, leaf nets estimated, final, latest sink of each of 572 leaves, 5.144 to 5.354 ns, spread 0.209 ns
+  clk: routed trunks, max extraction, final, 572 leaf inputs, 4.805 to 5.002 ns, spread 0.196 ns
+  clock trunk overflow: 2 gcells, 0 within 300 um of the inner corner (1812, 1661)
+
+Global-route repair ended at -0.125 ns of setup at ss and +0.095 ns of hold at ff
+(R28: -0.102 and +0.059). On the global-route database, on the placement estimate,
+``make clock-skew`` reads 0.244 / 0.153 / 0.112 ns at ss, tt and ff and ``make
+clock-slew`` 0.264 ns at worst in both modes (an SRAM clock pin), both passing.
+
 Not done or not checked
 -----------------------
 
-* The tree's trunk list missed the output nets of the 30 RTL gates. They drive leaf
-  buffers, so they are trunks, but they kept the signal type of synthesis, and the trunk
-  rule then took only clock-typed nets (500 listed, 530 by the rule). The trunk stage
-  was stopped in its first detailed routing for that reason. The rule now also takes
-  every net driven by a gate's GCLK, and the tree types the RTL gates' nets as clock.
-  The tree must be built again before the trunk stage (``make cts clock-route grt``).
-* So the trunk stage's balance on the extracted trunks, its spread at the leaf inputs
-  on both extractions, its antenna rounds, global routing with its repair, the skew
-  after clock routing on the nominal and maximum extraction, the clock slew and power
-  on routed trunks, and ``make manufacturability`` after the trunk stage have no 1.1
-  figures.
+* The first trunk-stage run missed the output nets of the 30 RTL gates, which kept the
+  signal type of synthesis; the rule now also takes every net driven by a gate's GCLK,
+  and the figures above are from the run after that change.
+* Skew and slew after routing on the nominal and maximum extraction, clock power on
+  routed trunks and ``make manufacturability`` on a routed database wait for a routed
+  1.1 database.
 * R28's trunk-stage database, with its extracted trunks over the placement estimate
   (``CHECK_SPEF_PARTIAL=1``), reads 1.342 / 0.787 / 0.552 ns of skew at ss, tt and ff,
   far from the 0.580 / 0.359 / 0.259 ns of its final database. The cause was not found,

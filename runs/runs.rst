@@ -60,7 +60,15 @@ R27    sign-off    aeb25ed          +0.066     0.000       +0.057     0         
 R29    ECO split   aeb25ed          --         --          --         --        0      --          --
 R29    sign-off    aeb25ed          +0.064     0.000       +0.057     0         0      1.01        --
 R28    sign-off    aeb25ed          +0.064     0.000       +0.057     0         0      1.01        --
+R30C   placement   aeb25ed (C)      -3.541     -222.7      +0.049     --        --     0.85        92,645
+R30H   placement   aeb25ed (H)      -0.624     -19.98      +0.049     --        --     0.86        91,615
+R30L   placement   aeb25ed (L)      -1.398     -79.64      +0.058     --        --     0.86        98,334
+R30Q0  placement   aeb25ed (Q0)     -1.086     -18.16      +0.049     --        --     0.86        118,158
+R30Q1  placement   aeb25ed (Q1)     -1.689     -38.20      +0.051     --        --     0.85        103,997
+R30R   placement   aeb25ed (R)      -0.088     -0.136      +0.051     --        --     0.87        97,871
+R30R   after rep.  aeb25ed (R)      +0.036     0.000       +0.051     --        --     0.87        97,871
 R31    clock tree  aeb25ed (trial)  +0.112     0.000       +0.094     --        --     --          --
+R31    global rt.  aeb25ed (trial)  -0.125     -0.508      +0.095     --        --     --          --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -133,9 +141,14 @@ verdict is SIGNOFF OPEN with only the 'tool:' rows open. The CI flow from a clea
 of commit a666273 with an empty home folder passed all eight checks in 67 minutes,
 beside R28 at the lowest priority.
 
-R31 is the 1.1 clock tree built on R28's placed database by the flow files of the work
-tree that followed commit cd1a13e, through the tree stage, the trunk stage and global
-routing as far as they ran; its row is the tree stage's slack after repair.
+R30 is the set of mapping trials for release 1.1 (``r30_mapping_trials.rst``): each
+netlist synthesized with the trial script of commit 00d2eb7 and placed by the flow of
+commit 8c044d5 in a folder of its own, with 4 threads; the letter names the trial, and
+the row after repair is one setup repair pass on the placed database, which
+``flow/place.tcl`` now runs. Area there is standard-cell area without the taps.
+R31 is the 1.1 clock tree built on R28's placed database with the flow files of commit
+06327de: the tree stage, the trunk stage and global routing with its repair; the
+clock tree row is the tree stage's slack after repair.
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
@@ -147,8 +160,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r18_pin_access_trials.rst``, ``r19_routed_clean.rst``, ``r20_llr_floorplan_trial.rst``,
 ``r21_eco_trial.rst``, ``r22_tree_without_mixed_nets.rst`` (R22 and R23),
 ``r24_trunk_diodes_and_eco_repairs.rst`` (R24 and R25), ``r27_split_round.rst`` (R27
-and R29), ``r28_clean_checkout.rst`` (R28, release 1.0), ``r31_clock_tree_trial.rst``
-(R31). Pictures:
+and R29), ``r28_clean_checkout.rst`` (R28, release 1.0), ``r30_mapping_trials.rst``
+(R30), ``r31_clock_tree_trial.rst`` (R31). Pictures:
 ``r03_placed.png`` (R03a), ``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to
 met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
 ``r19_placed.png`` and ``r19_routed.png`` (R19), ``r23_routed.png`` and
