@@ -1,0 +1,81 @@
+R30: logic mapping trials for release 1.1
+=========================================
+
+Release 1.0 maps the logic with OpenROAD-flow-scripts' ABC area script at the typical
+corner, with an empty adder map, which gave 121,608 synthesized cells and 730,842 um2
+(run R28). Half of the standard-cell area and most of the cells are arithmetic
+(``runs/r28_by_unit.rst``), so the trials change how the arithmetic and the logic around
+it are mapped, and keep the RTL, the outline, scan, clock gates, OCV and uncertainty as
+in 1.0. Each trial was synthesized into ``build/trials/NAME`` and placed there with the
+committed flow of commit 8c044d5 (``FLOORPLAN_SIDE`` 3020 um, 4 threads). The trial
+synthesis script is ``flow/synth.tcl``, run by OpenROAD-flow-scripts in place of its own.
+
+First, every mapping was synthesized and read by OpenSTA at ss_100C_1v60 on the
+synthesized netlist with ideal clocks and no wires (the worst register-to-register
+slack of clk). That reading is only a screen: it sees no buffering of high-fanout nets,
+so it came out 3.8 ns for 1.0's mapping and 1.5 ns for trial H, which then placed at
+-0.020 and -0.624 ns.
+
+Synthesis
+---------
+
+Cells are synthesized standard cells without the nine macros, area is standard-cell
+area from the typical Liberty.
+
+=====  ================================================  =======  =========  ==========
+Trial  Mapping                                           Cells    Area um2   Screen ns
+=====  ================================================  =======  =========  ==========
+A      1.0: ABC area script at tt, no adder map          121,608  730,842    +3.82
+B      A with Booth multipliers                          123,315  743,117    +3.83
+C      A with the platform's adder map (extract_fa)      82,308   682,682    -2.85
+D      B with the adder map                              80,230   692,304    -2.94
+E      ABC speed script at tt                            89,809   708,418    -4.32
+J      ABC speed script at ss                            88,790   702,185    -7.51
+M      ABC area script at ss                             120,153  726,835    +3.84
+H      ABC &nf at ss                                     80,628   673,431    +1.49
+L      H without xor3, xnor3 and maj3                    85,572   661,517    +0.70
+Q0     ABC map with a 6.0 ns target at ss                106,994  684,922    +3.23
+Q1     adder cells in the whitening unit, Q0 at 5.0 ns   92,021   675,174    +0.03
+R      H, with the covariance unit on A's mapping        86,835   699,378    +2.45
+=====  ================================================  =======  =========  ==========
+
+C and D map every sum to full and half adders, which take about 1.1 ns each at ss
+(1.5 times a pair of xor2), and every arithmetic unit then missed by up to 7.5 ns more
+than A on the screen. E and J, the speed script, were slower still. M, A's script at
+ss, changed nothing. H, ABC's area-flow mapper (&nf) at ss, gave a third fewer cells
+and 8% less area. Q0 maps with a delay target at ss and Q1 adds adder cells to the
+whitening unit only, since C's whitening unit was the one that nearly met timing. R
+keeps H for everything but the covariance unit, whose error sums were the longest
+paths of H, and maps that unit as A does.
+
+Placement
+---------
+
+The trials that came close on the screen, and C, were placed. Cells and area are every
+standard cell but the taps (62,978 in every trial, 78,798 um2), as sign-off counts
+them; slack is func mode on the placement estimate, setup at ss and hold at ff. The
+repair column is one ``repair_timing -setup`` pass with a 0.05 ns margin on the placed
+database (``flow/place.tcl`` now ends with it). Power is the standard cells' share at
+tt on the workload, with sign-off's activity simulated on each placed netlist (its power
+check writes the activity and then stops, since a placed database has no routed net),
+placement parasitics and ideal clocks, so it leaves the clock tree out.
+
+=====  =======  =========  ========  ========  ==========  ==============
+Trial  Cells    Area um2   Setup ns  Hold ns   Repaired    Power mW
+=====  =======  =========  ========  ========  ==========  ==============
+1.0    132,819  900,267    -0.020    +0.053    --          49.4
+C      92,645   849,574    -3.541    +0.049    -1.416      --
+H      91,615   856,338    -0.624    +0.049    -0.416      47.9
+L      98,334   855,221    -1.398    +0.058    --          --
+Q0     118,158  856,837    -1.086    +0.049    --          --
+Q1     103,997  851,305    -1.689    +0.051    --          --
+R      97,871   874,932    -0.088    +0.051    +0.036      48.7
+=====  =======  =========  ========  ========  ==========  ==============
+
+In H every miss after repair was in the covariance unit (15 endpoints, from the
+capture flops of u_chan2 to ``error2_im``), which 1.0's mapping had kept at -0.020 ns.
+R moves that unit back to 1.0's mapping, and its worst unit is then the LLR unit
+(-0.088 ns on three endpoints, +0.036 ns after repair), with the covariance unit at
++0.667 ns. Q1's adder cells put its whitening unit at -1.689 ns, and Q0's delay target
+left the covariance unit at -1.086 ns with 118,158 cells. R is the only trial within
+the gate of -0.05 ns of setup and +0.05 ns of hold.

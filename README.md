@@ -106,6 +106,30 @@ Open in 1.0: the 'tool:' rows of the SRAM supplies (Open items), for which the c
 own checks must show every ring joined by its met5. `signoff run --release` was not
 run, since its bars allow nothing open.
 
+## Release 1.1, in progress
+
+Release 1.1 recovers area and power at the released outline, without changing the
+function or the geometry that the chip sees. These parts of it are in the flow now:
+
+- The outline is held at 1.0's 3020 um side, and the floorplan check compares the die
+  and the nine macros with 1.0's (`scripts/reference/floorplan_1.0.tsv`).
+- Synthesis maps the logic by area flow at ss and the covariance unit as 1.0 did
+  (`flow/synth.tcl`, run R30): 86,835 synthesized cells and 0.699 mm2 against 1.0's
+  121,608 and 0.731 mm2, 97,871 placed cells against 132,819. Placement ends with one
+  setup repair pass.
+- The clock tree of the 1.1 clock plan (`doc/clock_plan_1_1.rst`, run R31): 1,106 clock
+  cells against 3,045 and about 13 mW less clock power on 1.0's placement.
+- `make handoff-compare` compares a release's LEF abstract and pin order with 1.0's
+  (`scripts/reference/handoff_1.0.tsv`), and `make unit-report` measures cells, area and
+  power by unit (`runs/r28_by_unit.rst` for 1.0).
+- The goals of 1.1 are in `signoff/mersey_nsd.toml`: at most 102,000 placed cells,
+  890,000 um2 of cell area and 76.5 mW in standard cells on the final layout.
+
+No 1.1 database has been routed, closed or signed off yet, so the table above and the
+hand-off views are still release 1.0's. When 1.1 is released its timing views change
+(the clock insertion delay falls), and the chip must time the block again with them.
+Release 1.0 is rebuilt from its own commit, a666273, as its section says.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -132,11 +156,13 @@ Verilator, KLayout, Icarus Verilog, Python 3 and the sky130A kit in `$PDK_ROOT`
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command (about 55 minutes here): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the routing-DEF cases; the flow through placement; sign-off's early run on the placed database; the floorplan and scan check |
+| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the routing-DEF cases; the flow through placement; sign-off's early run on the placed database; the floorplan and scan check, and the floorplan and constraint checks on their bad inputs (a turned and a moved macro among them) |
 | `make signoff` | the whole flow from the committed files to GDS, `signoff run` with `--record`, then the project's own checks below; outside CI |
 | `make synth floorplan pdn place cts clock-route grt route eco final gds spef` | the flow, stage by stage, into `build/flow/` (`eco` runs the three repair ECO rounds and the split round; `ROUTE_END_ITER=` bounds the detailed router's rounds) |
 | `make handoff`, `make handoff-check`, `make handoff-cases` | the hand-off views and their read-back; each read-back check on its bad input |
-| `make manufacturability clock-skew clock-slew utilization ir-drop` | the project's layout checks on `build/flow/6_final.odb` (`CHECK_DB=` for another, `CHECK_SPEF=` for extracted wires) |
+| `make handoff-compare`, `make handoff-reference` | the geometry of the hand-off views against release 1.0's reference table; that table written from a release's database (`RELEASE_DB=`, `RELEASE_RUN=`, `RELEASE_COMMIT=`) |
+| `make unit-report` | cells, area and power by unit and by kind, from a final database and sign-off's power (`UNIT_DB=`, `UNIT_POWER=`) |
+| `make manufacturability clock-skew clock-slew clock-leaf-spread clock-power utilization ir-drop` | the project's layout checks on `build/flow/6_final.odb` (`CHECK_DB=` for another, `CHECK_SPEF=` for extracted wires) |
 | `make picture`, `make routed-picture` | the placed picture (`PICTURE_STAGE=`), and met1 to met4 of the GDS |
 | `make scan-shift latency four-state` | the scan shift through every chain, the decision latency over the slot phases, the four-state run |
 | `make *-cases` | each own check on its bad input, which it must reject |
