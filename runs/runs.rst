@@ -149,6 +149,8 @@ the row after repair is one setup repair pass on the placed database, which
 R31 is the 1.1 clock tree built on R28's placed database with the flow files of commit
 06327de: the tree stage, the trunk stage and global routing with its repair; the
 clock tree row is the tree stage's slack after repair.
+R32 is two trials of the antenna repair margin in the global-route stage on R28's
+trunk-stage database (``r32_antenna_margin_trials.rst``); their slack equals R28's.
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
@@ -161,7 +163,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r21_eco_trial.rst``, ``r22_tree_without_mixed_nets.rst`` (R22 and R23),
 ``r24_trunk_diodes_and_eco_repairs.rst`` (R24 and R25), ``r27_split_round.rst`` (R27
 and R29), ``r28_clean_checkout.rst`` (R28, release 1.0), ``r30_mapping_trials.rst``
-(R30), ``r31_clock_tree_trial.rst`` (R31). Pictures:
+(R30), ``r31_clock_tree_trial.rst`` (R31),
+``r32_antenna_margin_trials.rst`` (R32). Pictures:
 ``r03_placed.png`` (R03a), ``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to
 met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
 ``r19_placed.png`` and ``r19_routed.png`` (R19), ``r23_routed.png`` and
