@@ -20,6 +20,20 @@ foreach row [[ord::get_db_block] getRows] {
     [expr {[$box xMax] / double($clock_tree_dbu)}] [expr {[$box yMax] / double($clock_tree_dbu)}]]
 }
 
+# Macro and notch boxes in um
+set clock_tree_obstacles {}
+set boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft]} { lappend boxes [$blockage getBBox] }
+}
+foreach box $boxes {
+  lappend clock_tree_obstacles [list [expr {[$box xMin] / double($clock_tree_dbu)}] [expr {[$box yMin] / double($clock_tree_dbu)}] \
+    [expr {[$box xMax] / double($clock_tree_dbu)}] [expr {[$box yMax] / double($clock_tree_dbu)}]]
+}
+
 # Wire and pins in fF
 # The wire is 0.156 fF per um of rectilinear spanning tree, fitted on R28's 1,676 routed
 # gate nets, so the classes are picked on what routing will give rather than on the
@@ -179,13 +193,35 @@ proc clock_driver {cell name loads} {
   return $inst
 }
 
+# True when one of the two L shapes between the points keeps off every macro and the
+# notch. The boxes are taken 2 um in, so that a macro clock pin on the edge still counts.
+proc clear_path {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    set clear 1
+    foreach {a b} [list $from $corner $corner $to] {
+      foreach box $::clock_tree_obstacles {
+        lassign $box mx0 my0 mx1 my1
+        if {max([lindex $a 0], [lindex $b 0]) > $mx0 + 2 && min([lindex $a 0], [lindex $b 0]) < $mx1 - 2 &&
+            max([lindex $a 1], [lindex $b 1]) > $my0 + 2 && min([lindex $a 1], [lindex $b 1]) < $my1 - 2} { set clear 0 }
+      }
+    }
+    if {$clear} { return 1 }
+  }
+  return 0
+}
+
 # Wire up to a class
 # A net short of its class gets a diode_2 placed so far from the net's nearest pin that
 # the route to it adds the missing load. The diode only gives the router a pin to reach;
 # its own 1 fF is part of the load. Of the four directions from the driver, the one whose
 # legal point comes closest to the wanted length is taken. The length is counted at
 # clock_stub_wire_ff, the capacitance per um of the parasitics that the stage times
-# with. Returns the length added, um.
+# with. A point counts as reached only from a pin with an L to it clear of the macros.
+# Counted straight, rows behind a macro won on two trunks of the 1.1 placement, and their
+# wires were routed over the macro, through its met3 obstruction and rings. Returns the
+# length added, um.
 proc add_stub {net fF} {
   set length [expr {$fF / $::clock_stub_wire_ff}]
   if {$length < 5} { return 0.0 }
@@ -196,12 +232,18 @@ proc add_stub {net fF} {
   set best_gap 1e12
   foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
     set point [legal_point [expr {[lindex $start 0] + $dx * $length}] [expr {[lindex $start 1] + $dy * $length}]]
-    set reach [tcl::mathfunc::min {*}[lmap pin $pins { distance $pin $point }]]
+    set reaches {}
+    foreach pin $pins {
+      if {[clear_path $pin $point]} { lappend reaches [distance $pin $point] }
+    }
+    if {![llength $reaches]} continue
+    set reach [tcl::mathfunc::min {*}$reaches]
     if {abs($reach - $length) < $best_gap} {
       set best_gap [expr {abs($reach - $length)}]
       set best [list $point $reach]
     }
   }
+  if {![llength $best]} { return 0.0 }
   lassign $best point reach
   set block [ord::get_db_block]
   set stub [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] \

@@ -155,6 +155,72 @@ Global-route repair ended at -0.125 ns of setup at ss and +0.095 ns of hold at f
 ``make clock-skew`` reads 0.244 / 0.153 / 0.112 ns at ss, tt and ff and ``make
 clock-slew`` 0.264 ns at worst in both modes (an SRAM clock pin), both passing.
 
+Trunk stage on the 1.1 netlist
+------------------------------
+
+The 1.1 netlist (trial R of run R30, placed and repaired) was then run through the tree
+and trunk stages with 5 threads. The first trunk routing was clean, but the reroute after the first
+balance round on the extracted trunks ended its 20 rounds at 53 violations, all shorts
+of two trunks with the SRAM macros of the notch column and their rings::
+
+  violation type: Short
+      srcs: inst:u_bgcov0.u_mem net:clk_trunk_642_net
+      bbox = (1722.5100, 1392.1500) - (1754.5900, 1392.4500) on Layer met3
+  clock trunk routing: 53 violations, 0 nets without wires
+
+Both nets had been given a stub on the far side of a macro. clk_trunk_642's driver
+stands 7 um east of u_bgcov0, and its new stub went to the end of the row west of the
+macro, 441 um away. clk_trunk_679's driver stands west of u_bgcov1 and its stub went
+476 um east, beyond the macro. ``add_stub`` counts the reach to a candidate as the
+straight distance from the nearest pin, so a row behind a macro looked like an exact
+fit. A real route there has to go round the macro through a channel, which is not the
+load the stub was meant to give. Here the wire was not routed round at all. After the
+incremental global route the database guides of the rerouted trunks still held their
+old routes, and 122 of the 206 new stubs lay outside them. The detailed router reached
+the two stubs behind the macros in a straight line over them, through the met3
+obstruction and the vccd1 and vssd1 rings on the pin edge. The other 204 stubs were in
+open rows and were reached cleanly.
+
+``add_stub`` (``flow/clock_tree.tcl``) now counts a candidate as reached only from a
+pin with an L to it that stays off every macro and the notch, both found by query from
+the block. A candidate that no pin reaches so is skipped. Taken again on the same
+extracted trunks, round 1 placed the same 204 stubs and moved the two others to rows
+on the driver's own side of the macro column, 481 um south of clk_trunk_679's driver
+and 389 um south of clk_trunk_642's. No stub of R31's tree or trunk stage has its
+nearest pin behind a macro, so the change does not alter the stubs R31 chose.
+
+The trunk stage then ran through on the new placement::
+
+  clock trunk overflow: 0 gcells, 0 within 300 um of the inner corner (1812, 1661)
+  trunk antenna round 4: 0 pins over the ratio
+  clk: routed trunks, nom extraction, final, 548 leaf inputs, 4.897 to 5.039 ns, spread 0.143 ns
+  clk: routed trunks, max extraction, final, 548 leaf inputs, 5.010 to 5.157 ns, spread 0.148 ns
+  held clock trunk nets: 530, 2398 cells fixed
+
+========================================  =======================  =======================
+Figure                                    Before the fix           With the fix
+========================================  =======================  =======================
+Stubs behind a macro, balance round 1     2                        none
+Trunk overflow                            0 gcells                 0 gcells
+Violations, first routing                 0                        0
+Violations, reroute after round 1         53 shorts                0
+Trunks given wire, rounds 1 and 2         206, not reached         206, 158
+Antenna rounds, pins over the ratio       not reached              24, 1, 1, 0
+Trunk diodes                              not reached              26
+Spread at leaf inputs, nom / max, ss      not reached              0.143 / 0.148 ns
+Latest sink of each leaf, nom / max, ss   not reached              0.159 / 0.154 ns
+========================================  =======================  =======================
+
+Every detailed routing of the stage ended at 0 violations, and the spread is well
+inside the stage's 0.28 ns limit.
+
+A few things were not settled. We did not find out why the incremental global route
+leaves the database guides unchanged, so a stub placed anywhere still depends on the
+detailed router reaching it outside its guides. The same pin (clk_trunk_647/A) was over
+the met3 side-area ratio in antenna rounds 2 and 3, at 409.8 and 410.2, and took two
+diodes before it passed. The trunk stage was not run again on 1.0's placement, and
+global routing, skew and slew after the trunk stage were not read on the new placement.
+
 Not done or not checked
 -----------------------
 
