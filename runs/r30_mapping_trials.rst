@@ -79,3 +79,40 @@ R moves that unit back to 1.0's mapping, and its worst unit is then the LLR unit
 +0.667 ns. Q1's adder cells put its whitening unit at -1.689 ns, and Q0's delay target
 left the covariance unit at -1.086 ns with 118,158 cells. R is the only trial within
 the gate of -0.05 ns of setup and +0.05 ns of hold.
+
+Global routing
+--------------
+
+The two best placements, R and H (after the placement repair), went on through the
+tree, the trunk stage and global routing with its repair, each in a folder of its own
+at 4 or 5 threads: once with release 1.0's clock tree (the flow of commit 4c8e006) and
+R once more with the 1.1 tree (commit 3872ec4's flow files, which first needed the stub
+fix recorded in run R31). Slack is the global-route stage's own reading after its
+repair, setup at ss and hold at ff; cells and area as above, taps apart.
+
+=====================  ============  ========  ========  =======  =========
+Netlist                Clock tree    Setup ns  Hold ns   Cells    Area um2
+=====================  ============  ========  ========  =======  =========
+1.0 (R19)              1.0           -0.126    +0.060    --       --
+1.0 (R28)              1.0           -0.102    +0.059    142,625  992,290
+H                      1.0           -0.320    +0.050    --       --
+R                      1.0           -1.233    +0.049    --       --
+R                      1.1           -0.200    +0.125    108,654  936,352
+=====================  ============  ========  ========  =======  =========
+
+With 1.0's tree, R's setup repair reached -0.110 ns and its hold repair then took it to
+-1.233 ns, so that tree does not suit the new netlist. With the 1.1 tree R ends 0.1 ns
+behind 1.0 and H's result with the old tree, with more hold margin. R stays the flow's
+mapping, with the 1.1 tree.
+
+The recovery is not yet at its goals. At global routing R has 108,654 cells and
+936,352 um2, against the final layout's goals of 102,000 and 890,000, before the ECO
+rounds add their repairs (1.0 gained 3,121 cells and 18,803 um2 from global routing to
+its final layout). 8,854 of its cells are diodes: about 1,740 balance stubs of the clock
+tree, 26 trunk diodes and the antenna repair's diodes, against 5,633 in 1.0. The antenna
+margin of run R32 and fewer stubs are the next places to look. The estimated standard-
+cell power at placement is 48.7 mW against 1.0's 49.4 mW, before the 1.1 tree's saving
+of about 13 mW in the clock (run R31).
+
+Not done or not checked: no trial was routed in detail or signed off; H was not taken
+through the 1.1 tree; the power figures are estimates on placement parasitics.

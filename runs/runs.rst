@@ -67,6 +67,9 @@ R30Q0  placement   aeb25ed (Q0)     -1.086     -18.16      +0.049     --        
 R30Q1  placement   aeb25ed (Q1)     -1.689     -38.20      +0.051     --        --     0.85        103,997
 R30R   placement   aeb25ed (R)      -0.088     -0.136      +0.051     --        --     0.87        97,871
 R30R   after rep.  aeb25ed (R)      +0.036     0.000       +0.051     --        --     0.87        97,871
+R30H   after rep.  aeb25ed (H)      -0.320     -27.60      +0.050     0         --     --          --
+R30R   after rep.  aeb25ed (R)      -1.233     -11.04      +0.049     0         --     --          --
+R30R   after rep.  aeb25ed (R, 1.1) -0.200     -1.492      +0.125     0         --     0.94        108,654
 R31    clock tree  aeb25ed (trial)  +0.112     0.000       +0.094     --        --     --          --
 R31    global rt.  aeb25ed (trial)  -0.125     -0.508      +0.095     --        --     --          --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
@@ -146,6 +149,8 @@ netlist synthesized with the trial script of commit 00d2eb7 and placed by the fl
 commit 8c044d5 in a folder of its own, with 4 threads; the letter names the trial, and
 the row after repair is one setup repair pass on the placed database, which
 ``flow/place.tcl`` now runs. Area there is standard-cell area without the taps.
+The three later rows are global routing after repair: H and R with 1.0's clock tree,
+then R with the 1.1 tree (flow files of commit 3872ec4).
 R31 is the 1.1 clock tree built on R28's placed database with the flow files of commit
 06327de: the tree stage, the trunk stage and global routing with its repair; the
 clock tree row is the tree stage's slack after repair.
