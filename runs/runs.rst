@@ -154,6 +154,9 @@ then R with the 1.1 tree (flow files of commit 3872ec4).
 R31 is the 1.1 clock tree built on R28's placed database with the flow files of commit
 06327de: the tree stage, the trunk stage and global routing with its repair; the
 clock tree row is the tree stage's slack after repair.
+The CI flow from a clean clone of commit 143fc66 with an empty home folder, the first
+with the 1.1 mapping, passed all nine checks in 71 minutes beside the R30 and R31 runs;
+its placement equals trial R's after repair (+0.036 ns, +0.051 ns).
 R32 is two trials of the antenna repair margin in the global-route stage on R28's
 trunk-stage database (``r32_antenna_margin_trials.rst``); their slack equals R28's.
 

@@ -125,10 +125,13 @@ function or the geometry that the chip sees. These parts of it are in the flow n
 - The goals of 1.1 are in `signoff/mersey_nsd.toml`: at most 102,000 placed cells,
   890,000 um2 of cell area and 76.5 mW in standard cells on the final layout.
 
-No 1.1 database has been routed, closed or signed off yet, so the table above and the
-hand-off views are still release 1.0's. When 1.1 is released its timing views change
-(the clock insertion delay falls), and the chip must time the block again with them.
-Release 1.0 is rebuilt from its own commit, a666273, as its section says.
+On 1.1's placement the new tree and global-route repair end at -0.200 ns of setup and
++0.125 ns of hold, with 108,654 cells and 0.936 mm2 (run R30), so the cell and area
+goals are not yet met before the ECO rounds. No 1.1 database has been routed, closed or
+signed off yet, so the table above and the hand-off views are still release 1.0's. When
+1.1 is released its timing views change (the clock insertion delay falls), and the chip
+must time the block again with them. Release 1.0 is rebuilt from its own commit,
+a666273, as its section says.
 
 ## Layout of the repository
 
@@ -156,7 +159,7 @@ Verilator, KLayout, Icarus Verilog, Python 3 and the sky130A kit in `$PDK_ROOT`
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the routing-DEF cases; the flow through placement; sign-off's early run on the placed database; the floorplan and scan check, and the floorplan and constraint checks on their bad inputs (a turned and a moved macro among them) |
+| `bash .ci/run` | the test command (71 minutes from a clean clone here, beside other runs, most of it in placement): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the routing-DEF cases; the flow through placement; sign-off's early run on the placed database; the floorplan and scan check, and the floorplan and constraint checks on their bad inputs (a turned and a moved macro among them) |
 | `make signoff` | the whole flow from the committed files to GDS, `signoff run` with `--record`, then the project's own checks below; outside CI |
 | `make synth floorplan pdn place cts clock-route grt route eco final gds spef` | the flow, stage by stage, into `build/flow/` (`eco` runs the three repair ECO rounds and the split round; `ROUTE_END_ITER=` bounds the detailed router's rounds) |
 | `make handoff`, `make handoff-check`, `make handoff-cases` | the hand-off views and their read-back; each read-back check on its bad input |
