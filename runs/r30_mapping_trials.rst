@@ -114,5 +114,10 @@ margin of run R32 and fewer stubs are the next places to look. The estimated sta
 cell power at placement is 48.7 mW against 1.0's 49.4 mW, before the 1.1 tree's saving
 of about 13 mW in the clock (run R31).
 
-Not done or not checked: no trial was routed in detail or signed off; H was not taken
+Before R was chosen, sign-off's equiv and gatesim checks ran on its repaired placed
+database with its synthesized netlist as ``files.synth`` (``-D stage=`` pointing at the
+trial): equiv passed 6 of 6 items (scan_en and test_mode at 0) and the gate-level bench
+22 of 22.
+
+Not done or not checked: no trial was routed in detail or signed off in full; H was not taken
 through the 1.1 tree; the power figures are estimates on placement parasitics.
