@@ -15,6 +15,16 @@ set antenna_buffers 0
 set antenna_buffer_insts {}
 set antenna_buffer_pins {}
 set antenna_skipped 0
+# A leaf clock net gets diodes beside the input in place of a buffer. In run R37 three
+# of these buffers stood between a leaf buffer and a register clock pin, and the latest
+# of them (eco_antenna_buf_5_4_23, before u_whiten_qr.delay_line[3].taps[11]) made the
+# latest clock pin at ss, 0.06 ns after the next one and over the skew limit. Three
+# diodes beside the input, as the split round gives an input of a short net
+# (flow/eco_split.tcl), add diffusion area and no delay of note.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set clock_diodes 0
+set clock_diode_insts {}
+set clock_diode_pins {}
 dict for {pin net_name} $antenna_pins {
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL"} { error "$antenna_report names $pin, which is not a pin of the block" }
@@ -30,6 +40,20 @@ dict for {pin net_name} $antenna_pins {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
   if {!$found} { error "no shape for pin $pin" }
+  if {[$net getSigType] eq "CLOCK"} {
+    if {[[$inst getMaster] isBlock]} { error "leaf clock net [$net getName] breaks the antenna ratio at macro pin $pin" }
+    for {set k 0} {$k < 3} {incr k} {
+      set diode [odb::dbInst_create $block $diode_master "eco_clock_diode_${step}_$clock_diodes"]
+      $diode setLocation [expr {round($x)}] [expr {round($y)}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      dpl::set_padding_inst $diode 1 1
+      lappend clock_diode_insts $diode
+      lappend clock_diode_pins $iterm
+      incr clock_diodes
+    }
+    continue
+  }
   if {[[$inst getMaster] isBlock]} {
     # Three microns out of the macro, across its nearest edge
     set box [$inst getBBox]
@@ -60,16 +84,17 @@ dict for {pin net_name} $antenna_pins {
 # The buffers take legal places now, every other cell locked, so that repair sees the
 # short nets as they will be. A buffer far from its input would bring the long wire back.
 set locked {}
+set new_insts [concat $antenna_buffer_insts $clock_diode_insts]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $antenna_buffer_insts $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-if {$antenna_buffers} { detailed_placement }
+if {[llength $new_insts]} { detailed_placement }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 set far 0
-foreach buffer $antenna_buffer_insts iterm $antenna_buffer_pins {
+foreach buffer $new_insts iterm [concat $antenna_buffer_pins $clock_diode_pins] {
   lassign [$iterm getAvgXY] found x y
   set box [$buffer getBBox]
   set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
@@ -78,12 +103,13 @@ foreach buffer $antenna_buffer_insts iterm $antenna_buffer_pins {
     incr far
   }
 }
-puts "antenna buffers more than 30 um from their input: $far"
+puts "antenna buffers and leaf clock diodes more than 30 um from their input: $far"
 # The short net from each buffer to its input is held from repair. The buffer itself is
 # not, since repair stops on a net with a dont_touch load (RSZ-3006).
 foreach buffer $antenna_buffer_insts { [[$buffer findITerm X] getNet] setDoNotTouch 1 }
 puts "antenna pins over the ratio: [dict size $antenna_pins]; buffers beside inputs on nets with diodes:\
-  $antenna_buffers; left to the antenna repair (no diode yet, or a held trunk): $antenna_skipped"
+  $antenna_buffers; diodes beside leaf clock inputs: $clock_diodes on [expr {$clock_diodes / 3}] pins;\
+  left to the antenna repair (no diode yet, or a held trunk): $antenna_skipped"
 
 # Slew, capacitance and timing
 # First on the extracted parasitics, so that repair sees the routed wires.
