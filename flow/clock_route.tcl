@@ -266,6 +266,19 @@ for {set round 1} {1} {incr round} {
 }
 puts "trunk diodes: $trunk_diodes"
 
+# Minimum area
+# Polygons under the layer's minimum area get a piece of wire (flow/trunk_min_area.tcl).
+# The pieces come after the antenna rounds, whose routing would remove them, so the
+# antenna rule is read once more with them in.
+source flow/trunk_min_area.tcl
+set area_patches [patch_trunk_min_area $trunks $build/reports/5_clock_route_min_area.rpt]
+if {$area_patches} {
+  set report $build/reports/5_clock_route_antenna_patched.rpt
+  check_antennas -report_file $report
+  set pins [antenna_pins $report]
+  if {[dict size $pins]} { error "[dict size $pins] trunk pins over the antenna ratio after the minimum-area patches" }
+}
+
 # Spread at the leaf inputs on both extractions
 # The budget's trunk, region driver and gate lines come to 0.28 ns at ss. A miss found
 # after the trunks are held would mean routing them again, so the stage stops here.
@@ -289,6 +302,9 @@ if {[llength $failed]} {
 # design). The trunks' cells are fixed.
 foreach obstruction $keepouts { odb::dbObstruction_destroy $obstruction }
 puts "macro edge keep-outs removed: [llength $keepouts]"
+# Signal keep-outs on the next track beside each long trunk wire (flow/trunk_spacing.tcl)
+source flow/trunk_spacing.tcl
+trunk_keepouts $trunks $build/clock_trunk_keepouts.txt
 set fixed_cells [hold_trunk_nets $trunks]
 puts "held clock trunk nets: [llength $trunks], $fixed_cells cells fixed"
 

@@ -2,6 +2,9 @@
 
 source flow/setup.tcl
 read_db $build/5_8_eco.odb
+# The signal keep-outs beside the trunks (flow/trunk_spacing.tcl) go before the fill.
+source flow/trunk_spacing.tcl
+remove_trunk_keepouts $build/clock_trunk_keepouts.txt
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl

@@ -42,7 +42,7 @@ STAGE = $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn place cts clock-route grt route eco final spef gds views flow-ci flow-check flow-check-cases route-def-cases flow-clean
+.PHONY: synth floorplan pdn place cts clock-route grt route eco final spef gds views flow-ci flow-check flow-check-cases route-def-cases trunk-geometry-cases flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -98,7 +98,7 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_tree.
 
 # Clock trunks routed and held ahead of the signals, from the nets named in
 # clock_trunk_nets.txt when that file exists
-$(FLOW_BUILD)/5_clock_route.odb: $(FLOW_BUILD)/5_cts.odb flow/clock_route.tcl flow/antenna_report.tcl flow/clock_trunk.tcl flow/clock_nets.tcl \
+$(FLOW_BUILD)/5_clock_route.odb: $(FLOW_BUILD)/5_cts.odb flow/clock_route.tcl flow/trunk_min_area.tcl flow/trunk_spacing.tcl flow/antenna_report.tcl flow/clock_trunk.tcl flow/clock_nets.tcl \
   flow/clock_tree.tcl flow/setup.tcl \
   $(wildcard $(FLOW_BUILD)/clock_trunk_nets.txt)
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_clock_route.log flow/clock_route.tcl
@@ -154,7 +154,7 @@ $(eval $(call eco_round,5_5_eco,5_6,5_5_route.guide,repair))
 $(eval $(call eco_round,5_6_eco,5_7,5_6_route.guide,split))
 $(eval $(call eco_round,5_7_eco,5_8,5_7_route.guide,size))
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_8_eco.odb flow/final.tcl $(FILL_RULES)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_8_eco.odb flow/final.tcl flow/trunk_spacing.tcl $(FILL_RULES)
 	$(STAGE) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb flow/extract.tcl
@@ -258,6 +258,15 @@ route-def-cases:
 	  $(ROUTE_DEF_CASES)/bad_spliced.def 2> $(ROUTE_DEF_CASES)/unheld.log
 	grep -q "1 held nets are not special any more, first clknet_1" $(ROUTE_DEF_CASES)/unheld.log
 	@echo "route-def-cases: all cases behaved"
+
+# The trunk stage's minimum-area patches and signal keep-outs on trunks built from the
+# technology LEF alone: a patch that mends, a polygon that no patch can mend, keep-outs
+# beside a lone wire and beside a neighbour, and a keep-out list that the block lacks.
+TRUNK_GEOMETRY_CASES = $(FLOW_BUILD)/cases/trunk_geometry
+trunk-geometry-cases:
+	mkdir -p $(TRUNK_GEOMETRY_CASES)
+	CASE_DIR=$(TRUNK_GEOMETRY_CASES) $(STAGE) -log $(TRUNK_GEOMETRY_CASES)/cases.log tests/cases/trunk_geometry/cases.tcl
+	grep -q "^trunk geometry cases: all behaved$$" $(TRUNK_GEOMETRY_CASES)/cases.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
