@@ -12,7 +12,7 @@
 # over the next track on each side, from the layer's spacing beyond the wire to the
 # far edge of a wire on that track. The signals then run two tracks away at the
 # nearest. An obstruction stops trunk_keepout_end short of each end of its wire, where
-# via stacks and junctions lie, and is left out where it would come within the layer's
+# via stacks and junctions lie, and is cut where it would come within the layer's
 # spacing of another trunk shape, a supply shape, a macro or an existing obstruction.
 # The obstructions stay through global and detailed routing and every ECO round;
 # flow/final.tcl removes them, from the list that this stage writes, before the fill.
@@ -37,24 +37,42 @@ proc keepout_bucket_add {bucketsVar rect value} {
   }
 }
 
-proc keepout_conflict {buckets rect spacing skip} {
+# Shapes within spacing of rect, but the one named skip: {{x0 y0 x1 y1} ...}
+proc keepout_conflicts {buckets rect spacing skip} {
   lassign $rect x0 y0 x1 y1
   set size 20000
   set x0s [expr {$x0 - $spacing}]
   set y0s [expr {$y0 - $spacing}]
   set x1s [expr {$x1 + $spacing}]
   set y1s [expr {$y1 + $spacing}]
+  set found {}
   for {set bx [expr {$x0s / $size}]} {$bx <= $x1s / $size} {incr bx} {
     for {set by [expr {$y0s / $size}]} {$by <= $y1s / $size} {incr by} {
       if {![dict exists $buckets "$bx,$by"]} continue
       foreach other [dict get $buckets "$bx,$by"] {
         lassign $other ox0 oy0 ox1 oy1 id
         if {$id eq $skip} continue
-        if {$ox0 < $x1s && $ox1 > $x0s && $oy0 < $y1s && $oy1 > $y0s} { return 1 }
+        if {$ox0 < $x1s && $ox1 > $x0s && $oy0 < $y1s && $oy1 > $y0s} { lappend found [list $ox0 $oy0 $ox1 $oy1] }
       }
     }
   }
-  return 0
+  return $found
+}
+
+# The parts of the interval a..b that lie outside every blocked interval, each at
+# least least long
+proc free_intervals {a b blocked least} {
+  set pieces {}
+  set start $a
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span c d
+    if {$d <= $start} continue
+    if {$c > $start} { lappend pieces [list $start [expr {min($c, $b)}]] }
+    set start [expr {max($start, $d)}]
+    if {$start >= $b} break
+  }
+  if {$start < $b} { lappend pieces [list $start $b] }
+  return [lmap piece $pieces { expr {[lindex $piece 1] - [lindex $piece 0] >= $least ? $piece : [continue]} }]
 }
 
 # Makes the obstructions, writes them to list_file (layer x0 y0 x1 y1 in dbu, one a
@@ -69,6 +87,9 @@ proc trunk_keepouts {trunks list_file} {
   set channel [open $list_file w]
   set made 0
   set left_out 0
+  set cut 0
+  set wanted 0
+  set covered 0
   dict for {layer_name rule} $trunk_keepout_layers {
     lassign $rule width_um pitch_um spacing_um direction
     set width [expr {round($width_um * $dbu)}]
@@ -142,19 +163,39 @@ proc trunk_keepouts {trunks list_file} {
     foreach candidate $candidates {
       lassign $candidate x0 y0 x1 y1 id
       # Beside its own wire the obstruction stands at the spacing already; every other
-      # shape must be a spacing away.
-      if {[keepout_conflict $buckets [list $x0 $y0 $x1 $y1] $spacing $id]} {
-        incr left_out
-        continue
+      # shape must be a spacing away, so the obstruction is cut where one comes nearer,
+      # and pieces under min_length / 4 are left out.
+      set blocked {}
+      foreach other [keepout_conflicts $buckets [list $x0 $y0 $x1 $y1] $spacing $id] {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$direction eq "H"} {
+          lappend blocked [list [expr {$ox0 - $spacing}] [expr {$ox1 + $spacing}]]
+        } else {
+          lappend blocked [list [expr {$oy0 - $spacing}] [expr {$oy1 + $spacing}]]
+        }
       }
-      odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
-      keepout_bucket_add buckets [list $x0 $y0 $x1 $y1] [list $x0 $y0 $x1 $y1 keepout]
-      puts $channel "$layer_name $x0 $y0 $x1 $y1"
-      incr made
+      if {$direction eq "H"} {
+        set pieces [free_intervals $x0 $x1 $blocked [expr {$min_length / 4}]]
+      } else {
+        set pieces [free_intervals $y0 $y1 $blocked [expr {$min_length / 4}]]
+      }
+      if {[llength $blocked]} { incr cut }
+      if {![llength $pieces]} { incr left_out }
+      foreach piece $pieces {
+        lassign $piece a b
+        set box [expr {$direction eq "H" ? [list $a $y0 $b $y1] : [list $x0 $a $x1 $b]}]
+        odb::dbObstruction_create $block $layer {*}$box
+        keepout_bucket_add buckets $box [list {*}$box keepout]
+        puts $channel "$layer_name [join $box { }]"
+        incr made
+        set covered [expr {$covered + $b - $a}]
+      }
+      set wanted [expr {$wanted + ($direction eq "H" ? $x1 - $x0 : $y1 - $y0)}]
     }
   }
   close $channel
-  puts "signal keep-outs beside the trunks: $made on met3 and met4, $left_out left out beside other shapes"
+  puts [format "signal keep-outs beside the trunks: %d on met3 and met4, %.0f of %.0f um (%.0f%%); %d sides cut beside other shapes, %d of them left out" \
+    $made [expr {$covered / double($dbu)}] [expr {$wanted / double($dbu)}] [expr {100.0 * $covered / max($wanted, 1)}] $cut $left_out]
   return $made
 }
 
