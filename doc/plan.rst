@@ -584,6 +584,45 @@ the region drivers and the gates at ss, out of the 0.6 ns of skew.
 ``make clock-leaf-spread`` reads the same spread against the same limit on any
 database.
 
+The stage then measures every polygon of every trunk on met1 to met4 against the
+layer's minimum area (``flow/trunk_min_area.tcl``). In run R37 a trunk came down from
+met4 to the clock pin of clk_open_gate_60 through a via stack whose met3 polygon, the
+via2 and via3 pads and two short wire pieces, covered 0.231 um2 against 0.24 um2. The
+stage's router read it clean, every later routing held the trunk as it was, and
+sign-off's routing check and its DRC deck (m3.6) found it in the final layout. Each
+polygon under the minimum gets a piece of wire on its own net, along the layer's
+preferred direction from one of its vias, long enough for the minimum area and
+0.02 um2 more, and at least the layer's spacing from every other trunk shape, supply
+shape, macro and obstruction. The stage stops on a polygon that no piece mends, and
+reads the antenna rule once more with the pieces in. On R37's trunk database it found
+that one polygon (0.218 um2 by its own measure, which counts the via pads of the
+technology LEF) and brought it to 0.274 um2.
+
+The trunk stage balances the tree on the trunks extracted alone. The signals that
+detailed routing puts on the next tracks then add coupling capacitance. In run R37 the
+trunks' capacitance on the kit's maximum rules rose from 17.1 pF at the trunk stage to
+25.5 pF after detailed routing (median 1.52 times a trunk, 1.00 to 2.26 times), and the
+leaf buffers' inputs, 0.169 ns apart at the trunk stage, came 0.57 ns apart at ss in
+the final layout: those in the west of the die rose by up to 1.18 ns, those in the east,
+u_imcov1's early group among them, by 0.60 ns. That, and not the leaf nets, made R37's
+skew of 0.731 ns; the leaf level changed by 0.02 ns at the median.
+
+So before the trunks are held, every trunk wire of at least 5 um in its layer's
+preferred direction (met3 horizontal, met4 vertical) gets an obstruction on its own
+layer over the next track on each side, from the layer's spacing beyond the wire to
+the far edge of a wire on that track (``flow/trunk_spacing.tcl``). The nearest signal
+then runs two tracks away. An obstruction stops 1 um short of each end of its wire,
+where via stacks and junctions lie, and is cut round any other shape that would come
+within the layer's spacing of it; pieces under 1.25 um are left out. On R37's trunks
+that gives 6,026 obstructions over 177 of the 258 mm of long wire sides (69%); what
+stays open lies beside other trunks, supply straps, reserved tracks or macros, which
+the trunk stage's extraction sees already or which carry no signal. The obstructions
+stay through global routing, detailed routing and every ECO round, in the database and
+in each DEF that the routing sessions read, and the final stage removes them, from the
+list ``build/flow/clock_trunk_keepouts.txt`` that the trunk stage writes, before the
+fill; it stops if one of them is missing. ``make trunk-geometry-cases`` shows both
+procedures on trunks built from the technology LEF.
+
 The detailed router would reroute the trunks with the signals whatever their wire type,
 so the stage then makes each trunk a special net with its shapes as special wires,
 removes its guides and fixes every cell on it, the gates and leaf buffers included.
@@ -734,9 +773,20 @@ it. In release 1.1's first full run (R37) that was -0.020 ns on one endpoint, so
 round in size mode (5_8, ``flow/eco_size.tcl``) resizes cells on the failing paths
 and puts in no buffer of its own. Sizing as a session's first repair crashed OpenROAD
 (``grt::GlobalRouter::addDirtyNet``), so the round runs ``repair_design`` first; in
-R37 that put a clkdlybuf4s15_1 on a net with a fanout violation, which then drove
-u_bgcov1.u_mem/din0[31] at 0.778 ns, over the slew limit in sign-off. The round must
-set the resizer up without that repair before 1.1 is released.
+R37 that put a clkdlybuf4s15_1 on a net with a fanout violation, sized on no wire
+(EST-0027), which then drove u_bgcov1.u_mem/din0[31] at 0.778 ns, over the slew limit
+in sign-off. So during that ``repair_design`` every buffer, delay cell and inverter but
+buf_8, buf_12 and buf_16 is dont_use, and all of them are free again for the sizing
+and the hold repair. On R37's split-round database the round then put in two buf_8 for
+the three fanout violations and took setup from -0.014 to +0.063 ns as before.
+
+The first round's antenna repair put its buf_8 beside every input over the ratio on a
+net with diodes, leaf clock nets included: in R37 three stood between a leaf buffer
+and a register clock pin, and the latest of them (before
+u_whiten_qr.delay_line[3].taps[11]) made the latest clock pin at ss. A leaf clock net
+(CLOCK signal type) now gets three diodes beside the input instead, as the split round
+gives an input of a short net; on R37's routed database the round put 9 diodes at the
+three clock pins.
 
 The thresholds of the split round were set on R25's nets. On R37's third-round database
 the round found 38 nets with a pin over 0.675 ns (10% under the SDC's 0.75 ns limit)
