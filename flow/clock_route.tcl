@@ -34,6 +34,42 @@ if {[file exists $list_file]} {
 }
 if {![llength $trunks]} { error "no clock trunk nets to route" }
 
+# Coupling offsets
+# The signals that detailed routing puts round the trunks add coupling capacitance that
+# this stage's extraction cannot see, and it differs across the die: in run R37 routing
+# added 0.48 to 0.96 ns to the leaves' inputs at ss (west latest), and the skew check
+# failed. flow/clock_leaf_offsets.tsv, when present, gives each leaf what routing added
+# to its latest sink in an earlier run of the same tree, less the mean
+# (scripts/clock_leaf_offsets.py, make clock-leaf-offsets), and the balance and the
+# spread check below count each leaf's arrivals with its offset. It must name exactly
+# the leaves of this tree, which is checked before anything is routed.
+set offsets_file flow/clock_leaf_offsets.tsv
+if {[file exists $offsets_file]} {
+  set channel [open $offsets_file]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} { error "$offsets_file: not 'leaf offset': $line" }
+    dict set ::clock_leaf_offsets {*}$line
+  }
+  close $channel
+  set root [$block findInst clk_root]
+  set tree_leaves {}
+  foreach cell [tree_cells [[$root getFirstOutput] getNet] $root] {
+    set name [[lindex $cell 0] getName]
+    if {[regexp {_leaf_[0-9]+$} $name]} { lappend tree_leaves $name }
+  }
+  set missing [lmap name $tree_leaves { expr {[dict exists $::clock_leaf_offsets $name] ? [continue] : $name} }]
+  set extra [lmap name [dict keys $::clock_leaf_offsets] { expr {$name in $tree_leaves ? [continue] : $name} }]
+  if {[llength $missing] || [llength $extra]} {
+    error "$offsets_file is not of this tree: [llength $missing] leaves without an offset, [llength $extra] offsets of no leaf; make it again (make clock-leaf-offsets) or remove it"
+  }
+  set values [dict values $::clock_leaf_offsets]
+  puts [format "coupling offsets of %d leaves from %s: %.3f to %.3f ns" [llength $values] $offsets_file \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+} else {
+  puts "no coupling offsets ($offsets_file is absent): arrivals as timed"
+}
+
 # Trunk cells apart
 # Every trunk pin needs its own via stack up to met3. Two clkbuf_1 abutting under a VSS
 # strap (x = 1544 um, where met4 is taken) put their X pins 0.17 um apart, and the

@@ -604,13 +604,22 @@ proc input_arrival {inst} {
   return $value
 }
 
-# Arrivals at the leaf buffers' inputs: {leaf arrival ...}, the spread and its ends
+# Coupling offsets of the leaves (ns by leaf name), which the trunk stage sets from
+# flow/clock_leaf_offsets.tsv: what the signals' coupling adds to each leaf after
+# detailed routing, less its mean. Empty elsewhere, and then every arrival is as timed.
+set ::clock_leaf_offsets {}
+proc leaf_offset {leaf} {
+  set name [$leaf getName]
+  return [expr {[dict exists $::clock_leaf_offsets $name] ? [dict get $::clock_leaf_offsets $name] : 0.0}]
+}
+
+# Arrivals at the leaf buffers' inputs, with their offsets: {leaf arrival ...}
 proc leaf_arrivals {clock} {
   set root [[ord::get_db_block] findInst ${clock}_root]
   set arrivals {}
   foreach cell [tree_cells [[$root getFirstOutput] getNet] $root] {
     set inst [lindex $cell 0]
-    if {[regexp {_leaf_[0-9]+$} [$inst getName]]} { dict set arrivals $inst [input_arrival $inst] }
+    if {[regexp {_leaf_[0-9]+$} [$inst getName]]} { dict set arrivals $inst [expr {[input_arrival $inst] + [leaf_offset $inst]}] }
   }
   return $arrivals
 }
@@ -637,7 +646,7 @@ proc leaf_latest {clock} {
       if {[string is double -strict $arrival] && abs($arrival) < 1e6} { set time [expr {max($time, $arrival)}] }
     }
     if {$time < 0} { error "[$leaf getName] clocks no sink" }
-    dict set latest $leaf $time
+    dict set latest $leaf [expr {$time + [leaf_offset $leaf]}]
   }
   return $latest
 }

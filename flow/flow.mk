@@ -100,7 +100,7 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_tree.
 # clock_trunk_nets.txt when that file exists
 $(FLOW_BUILD)/5_clock_route.odb: $(FLOW_BUILD)/5_cts.odb flow/clock_route.tcl flow/trunk_min_area.tcl flow/trunk_spacing.tcl flow/antenna_report.tcl flow/clock_trunk.tcl flow/clock_nets.tcl \
   flow/clock_tree.tcl flow/setup.tcl \
-  $(wildcard $(FLOW_BUILD)/clock_trunk_nets.txt)
+  $(wildcard $(FLOW_BUILD)/clock_trunk_nets.txt) $(wildcard flow/clock_leaf_offsets.tsv)
 	$(STAGE) -log $(FLOW_BUILD)/logs/5_clock_route.log flow/clock_route.tcl
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_clock_route.odb flow/grt.tcl flow/clock_trunk.tcl flow/clock_nets.tcl flow/padding.tcl $(CONSTRAINTS)

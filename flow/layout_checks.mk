@@ -15,7 +15,7 @@ CASE_DB ?= $(FLOW_BUILD)/5_cts.odb
 MAKE_CASE = CASE_DB=$(CASE_DB) CASE_DIR=$(CASES) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit
 
 .PHONY: manufacturability manufacturability-cases clock-skew clock-skew-cases clock-slew clock-slew-cases utilization \
-  ir-drop ir-drop-cases clock-leaf-spread clock-leaf-spread-cases clock-power clock-power-cases
+  ir-drop ir-drop-cases clock-leaf-spread clock-leaf-spread-cases clock-leaf-offsets clock-leaf-offsets-cases clock-power clock-power-cases
 
 manufacturability:
 	mkdir -p $(PHYS_REPORTS)
@@ -89,6 +89,42 @@ clock-leaf-spread:
 	rm -f $(PHYS_REPORTS)/clock_leaf_spread.rpt
 	REPORT_DIR=$(PHYS_REPORTS) CHECK_DB=$(CHECK_DB) $(CHECK) -log $(PHYS_REPORTS)/clock_leaf_spread.log \
 	  scripts/clock_leaf_spread.tcl > /dev/null; status=$$?; cat $(PHYS_REPORTS)/clock_leaf_spread.rpt; exit $$status
+
+# Coupling offsets of the clock leaves for the trunk stage (flow/clock_route.tcl), from
+# the trunk stage's and the routing stage's databases of one run: each leaf's latest
+# sink at ss on the trunk stage's own extraction and on the nominal extraction of the
+# routed database. OFFSETS_RUN names the run in the table's header.
+OFFSETS_RUN ?= unnamed
+clock-leaf-offsets: $(FLOW_BUILD)/5_route_nom.spef
+	mkdir -p $(PHYS_REPORTS)
+	LEAF_LATEST=$(PHYS_REPORTS)/leaf_latest_trunks.txt CHECK_DB=$(FLOW_BUILD)/5_clock_route.odb \
+	  CHECK_SPEF=$(FLOW_BUILD)/5_clock_route_nom.spef CHECK_SPEF_PARTIAL=1 \
+	  $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit -log $(PHYS_REPORTS)/leaf_latest_trunks.log \
+	  scripts/leaf_latest.tcl > /dev/null
+	LEAF_LATEST=$(PHYS_REPORTS)/leaf_latest_routed.txt CHECK_DB=$(FLOW_BUILD)/5_route.odb \
+	  CHECK_SPEF=$(FLOW_BUILD)/5_route_nom.spef \
+	  $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit -log $(PHYS_REPORTS)/leaf_latest_routed.log \
+	  scripts/leaf_latest.tcl > /dev/null
+	python3 scripts/clock_leaf_offsets.py $(PHYS_REPORTS)/leaf_latest_trunks.txt \
+	  $(PHYS_REPORTS)/leaf_latest_routed.txt $(OFFSETS_RUN) > flow/clock_leaf_offsets.tsv.tmp
+	mv flow/clock_leaf_offsets.tsv.tmp flow/clock_leaf_offsets.tsv
+
+# The offsets of three leaves (0.9, 0.7 and 1.1 ns added: 0.0, -0.2 and +0.2 about the
+# mean of 0.9), and two bad inputs that must stop the script: a leaf missing from one
+# list and an arrival that is not a number.
+OFFSETS_CASES = tests/cases/clock_leaf_offsets
+clock-leaf-offsets-cases:
+	mkdir -p $(CASES)
+	python3 scripts/clock_leaf_offsets.py $(OFFSETS_CASES)/predicted.txt $(OFFSETS_CASES)/routed.txt case \
+	  > $(CASES)/clock_leaf_offsets.tsv
+	grep -q "^clk_leaf_1	0.0000$$" $(CASES)/clock_leaf_offsets.tsv
+	grep -q "^clk_leaf_2	-0.2000$$" $(CASES)/clock_leaf_offsets.tsv
+	grep -q "^clk_leaf_3	0.2000$$" $(CASES)/clock_leaf_offsets.tsv
+	if python3 scripts/clock_leaf_offsets.py $(OFFSETS_CASES)/predicted.txt $(OFFSETS_CASES)/routed_short.txt case \
+	  > /dev/null 2>&1; then echo "a missing leaf passed"; exit 1; fi
+	if python3 scripts/clock_leaf_offsets.py $(OFFSETS_CASES)/predicted.txt $(OFFSETS_CASES)/routed_bad.txt case \
+	  > /dev/null 2>&1; then echo "an unread arrival passed"; exit 1; fi
+	@echo "clock-leaf-offsets-cases: all cases behaved"
 
 # A region driver turned into a clkbuf_1 must put the spread over the limit.
 clock-leaf-spread-cases:
