@@ -623,6 +623,23 @@ list ``build/flow/clock_trunk_keepouts.txt`` that the trunk stage writes, before
 fill; it stops if one of them is missing. ``make trunk-geometry-cases`` shows both
 procedures on trunks built from the technology LEF.
 
+The keep-outs took only a sixth of what routing adds (trial R38b: 24.15 pF after
+routing against R37's 25.47 pF, skew at ss on the maximum extraction 0.584 ns against
+0.722 ns at the same stage), since most of it comes from many small crossings, and
+u_imcov1's SRAM clock and capture flops stayed the earliest sinks. What routing adds is
+smooth over the die but not uniform: in 200 um squares it varies by 0.027 ns about
+the square's mean, while a uniform scale of every capacitance fitted it worse than no
+scale (``runs/r38_trunk_coupling_trials.rst``). So the trunk stage takes it per leaf
+from an earlier routed run of the same tree. ``flow/clock_leaf_offsets.tsv`` gives each
+leaf what routing added to its latest sink at ss, less the mean over all leaves
+(``make clock-leaf-offsets``, from the trunk stage's and the routing stage's databases
+of one run, ``scripts/leaf_latest.tcl`` and ``scripts/clock_leaf_offsets.py``). The
+balance and the spread check count each leaf's arrivals with its offset, the stage
+stops before it routes anything if the table does not name exactly the leaves of its
+tree, and with offsets the balance runs up to six rounds, since a gate takes at most
+its stub limit a round. The table is generated and committed with its generator; a
+changed tree needs a routed run without it (remove the file) and the table made again.
+
 The detailed router would reroute the trunks with the signals whatever their wire type,
 so the stage then makes each trunk a special net with its shapes as special wires,
 removes its guides and fixes every cell on it, the gates and leaf buffers included.

@@ -252,8 +252,14 @@ proc routed_spread {extraction label} {
 # of each leaf: wire on the output net of the trunk buffer, region driver or gate above
 # the early leaves, now on the nominal extraction. The leaf nets are routed later with
 # the signals, so they get none here. Each round routes the changed trunks again.
+# With coupling offsets the early leaves need more than two rounds: in trial R38c
+# (offsets of R38b, two rounds) the rounds took the spread of the latest sinks from
+# 0.550 to 0.457 ns, and it ended at 0.346 ns, with the leaf inputs 0.366 ns apart, over
+# the limit below. A gate takes at most its stub limit a round (10 fF on an sdlclkp_2,
+# about 0.08 ns), so the rounds go on to six while any trunk gets wire.
 set trunk_spread_limit 0.28
-for {set round 1} {$round <= 2} {incr round} {
+set balance_rounds [expr {[dict size $::clock_leaf_offsets] ? 6 : 2}]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
   routed_spread nom "balance round $round"
   set ::clock_stubs {}
   set nets [balance_by_wire clk 0.015 0]
