@@ -82,6 +82,9 @@ R37    global rt.  aeb25ed          -0.165     -3.147      +0.125     0         
 R37    routed      aeb25ed          -0.269     -3.164      -0.038     0         0      --          --
 R37    ECO size    aeb25ed          +0.063     0.000       +0.054     0         --     0.95        108,433
 R37    sign-off    aeb25ed          +0.063     0.000       +0.054     0         1      0.95        108,433
+R38a   global rt.  aeb25ed (trial)  -0.193     -2.515      +0.125     0         --     --          --
+R38b   global rt.  aeb25ed (trial)  -0.162     -0.639      +0.124     0         --     --          --
+R38d   global rt.  aeb25ed (trial)  -0.313     -3.217      +0.121     0         --     --          --
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -176,7 +179,10 @@ clock trunks and signal vias at SRAM pin edges were left after detailed routing
 of cells, area and power (``r34_goal_trials.rst``). R35 stopped in the trunk stage on
 its leaf-input spread with keep-outs of 1.5 um, and R36 is four trials of the keep-out
 on R33's tree. R37 is the run of the flow of commit f85f9e4 from R33's tree-stage
-database (``r37_release_1_1.rst``).
+database (``r37_release_1_1.rst``). R38a to R38d are trials of the trunk stage on R33's
+tree, with signal keep-outs beside the trunks and coupling offsets per leaf, each taken
+through detailed routing (R38c stopped in the trunk stage), read by the skew at ss on
+the routed database (``r38_trunk_coupling_trials.rst``).
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
@@ -191,7 +197,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 and R29), ``r28_clean_checkout.rst`` (R28, release 1.0), ``r30_mapping_trials.rst``
 (R30), ``r31_clock_tree_trial.rst`` (R31),
 ``r32_antenna_margin_trials.rst`` (R32), ``r33_first_routing_of_1_1.rst`` (R33, R35
-and R36), ``r34_goal_trials.rst`` (R34), ``r37_release_1_1.rst`` (R37). Pictures:
+and R36), ``r34_goal_trials.rst`` (R34), ``r37_release_1_1.rst`` (R37),
+``r38_trunk_coupling_trials.rst`` (R38a to R38d). Pictures:
 ``r03_placed.png`` (R03a), ``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to
 met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
 ``r19_placed.png`` and ``r19_routed.png`` (R19), ``r23_routed.png`` and
