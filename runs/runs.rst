@@ -85,6 +85,11 @@ R37    sign-off    aeb25ed          +0.063     0.000       +0.054     0         
 R38a   global rt.  aeb25ed (trial)  -0.193     -2.515      +0.125     0         --     --          --
 R38b   global rt.  aeb25ed (trial)  -0.162     -0.639      +0.124     0         --     --          --
 R38d   global rt.  aeb25ed (trial)  -0.313     -3.217      +0.121     0         --     --          --
+R39    placement   aeb25ed          +0.036     0.000       +0.051     --        --     0.87        97,871
+R39    global rt.  aeb25ed          -0.172     -2.109      +0.124     0         --     --          --
+R39    routed      aeb25ed          -0.212     -1.139      -0.001     0         0      --          --
+R39    ECO size    aeb25ed          +0.053     0.000       +0.054     0         --     --          --
+R39    sign-off    aeb25ed          +0.053     0.000       +0.054     0         0      0.95        108,479
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -182,7 +187,8 @@ on R33's tree. R37 is the run of the flow of commit f85f9e4 from R33's tree-stag
 database (``r37_release_1_1.rst``). R38a to R38d are trials of the trunk stage on R33's
 tree, with signal keep-outs beside the trunks and coupling offsets per leaf, each taken
 through detailed routing (R38c stopped in the trunk stage), read by the skew at ss on
-the routed database (``r38_trunk_coupling_trials.rst``).
+the routed database (``r38_trunk_coupling_trials.rst``). R39 is ``make signoff`` of
+commit dda41b1 from a clean checkout, release 1.1 (``r39_release_1_1.rst``).
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
@@ -198,12 +204,15 @@ and R29), ``r28_clean_checkout.rst`` (R28, release 1.0), ``r30_mapping_trials.rs
 (R30), ``r31_clock_tree_trial.rst`` (R31),
 ``r32_antenna_margin_trials.rst`` (R32), ``r33_first_routing_of_1_1.rst`` (R33, R35
 and R36), ``r34_goal_trials.rst`` (R34), ``r37_release_1_1.rst`` (R37),
-``r38_trunk_coupling_trials.rst`` (R38a to R38d). Pictures:
+``r38_trunk_coupling_trials.rst`` (R38a to R38d), ``r39_release_1_1.rst`` (R39). Pictures:
 ``r03_placed.png`` (R03a), ``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to
 met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
 ``r19_placed.png`` and ``r19_routed.png`` (R19), ``r23_routed.png`` and
 ``r23_routed_small.png`` (R23), ``r24_routed.png`` and ``r24_routed_small.png``
 (R24), ``r25_routed.png`` and ``r25_routed_small.png`` (R25), ``r29_routed.png`` and
-``r29_routed_small.png`` (R29, the same GDS as R28's but for its dates).
-``signoff.csv`` is generated: ``signoff run --record`` wrote it in run R29's second
-sign-off run, and R28's wrote the same.
+``r29_routed_small.png`` (R29, the same GDS as R28's but for its dates),
+``r37_routed.png`` and ``r37_routed_small.png`` (R37), ``r39_routed.png`` and
+``r39_routed_small.png`` (R39, release 1.1; ``scripts/routed_picture.py`` on its GDS).
+``signoff.csv`` is generated: ``signoff run --record`` wrote it in run R39's sign-off
+(release 1.1); release 1.0's was written by run R29's second sign-off run, and R28's
+wrote the same.

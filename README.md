@@ -8,73 +8,80 @@ the noise covariance of that state, factors the whitened 2x2 channel and sends f
 sky130hd at 80 MHz, with nine sky130_sram_2kbyte_1rw1r_32x512_8 macros, on an L-shaped
 outline that leaves its northeast corner to the analog front end.
 
-![Routed mersey_nsd, run R28: met1 to met4 of the final GDS](runs/r29_routed_small.png)
+![Routed mersey_nsd, run R39: met1 to met4 of the final GDS](runs/r39_routed_small.png)
 
-Release 1.0 is built and checked by run R28: `make signoff` in a clean clone of
-commit f2fd43f, with an empty build folder and an empty home folder, from the committed
-files to GDS, `signoff run --record` and the project's own checks, with `make handoff`
-beside its sign-off step.
-Before its sign-off step the clone was moved on to commit a666273, which changes only
-the pending list, the docs and the run records, so that sign-off read the current
-pending list (`runs/r28_clean_checkout.rst`). Sign-off's verdict is **SIGNOFF OPEN**,
-with 25 checks passed. The block is not signed off in sign-off's sense: only SIGNOFF
-PASS is, and the open rows are the 'tool:' rows of the SRAM supplies, listed under Open
-items below, which fail because the rings join the grid only through the chip's met5.
-Setup and hold, slew, capacitance, antennas, routing, DRC, LVS shorts, the clocks, the
-gate-level bench, equivalence and rtl pass, and so do the project's own checks and the
-hand-off read-back. Every database of R28 equals, byte for byte, the one of the runs
-that it repeats (R25 up to the third ECO round, R29 from the split round on), so the
-figures below are R28's and R29's alike; the picture is R29's, of the same GDS.
+Release 1.1 is built and checked by run R39: `make signoff` in a clean clone of commit
+dda41b1, with an empty build folder and an empty home folder, from the committed files
+to GDS, `signoff run --record` and the project's own checks, with `make handoff` after
+it (`runs/r39_release_1_1.rst`). Sign-off's verdict is **SIGNOFF OPEN**, with 24
+checks passed. The block is not signed off in sign-off's sense: only SIGNOFF PASS is.
+The open rows are the 'tool:' rows of the SRAM supplies, which fail because the rings
+join the grid only through the chip's met5, and the three goals of release 1.1 that
+it misses (cells, cell area and standard-cell power), each in `signoff/pending` with
+its figure, cause and attempts. Setup and hold, slew, capacitance and fanout,
+antennas, routing, DRC, LVS shorts, the clocks, the gate-level bench, equivalence and
+rtl pass, and so do the project's own checks and the hand-off read-back. Release 1.0
+(run R28, commit a666273) is described below and is rebuilt from its own commit.
 
 ## Targets and results
 
-| Target | Specification | Result (run R28 unless named) | Run, commit |
+| Target | Specification | Release 1.1 (run R39, commit dda41b1) | Release 1.0 (run R28, commit f2fd43f) |
 | --- | --- | --- | --- |
-| Core clock | 12.5 ns at ss_100C_1v60, 0.38 ns setup uncertainty | sign-off: setup +0.064 ns, every endpoint in both modes at all three corners | R28, f2fd43f |
-| Hold | 50 ps uncertainty | sign-off: +0.057 ns, every endpoint in both modes at all three corners | R28, f2fd43f |
-| Throughput | one carrier every 6 cycles | bench_carrier_cycles 6 (sign-off's bench) | R28, f2fd43f |
-| Last carrier to first covariance read | at most 9 cycles | 8 cycles in all six slot phases (`make latency`) | R28, f2fd43f |
-| Cells | about 38,000 (planned 120,000 after synthesis) | 121,608 synthesized, 117,907 logic cells; sign-off's size check passes | R28, f2fd43f |
-| Starting and final utilization | 45% starting | 44.8% of the 7.35 mm2 L core from the synthesized area; 48.6% final (cells and macros) | R28 (`make utilization`) |
-| Core clock skew | 0.6 ns | sign-off's clocks check passes; own check over 9,810 register and 18 macro clock pins, platform extraction model: 0.580 ns at ss, 0.359 ns at tt, 0.259 ns at ff (R25: 0.573 ns at ss) | R28 (`make clock-skew`) |
-| Clock slew | the SDC's 0.75 ns | sign-off's clocks check passes; 0.603 ns worst at ss over 16,095 clock network pins (`make clock-slew`) | R28 |
-| Signal slew and capacitance | Liberty and SDC limits | no pin over either limit at any corner (R25: 38 pins over 0.75 ns at ss) | R28, f2fd43f |
-| Global routing overflow | none before detailed routing | none at the first route, none after repair (met1 to met4 at 35, 38, 20 and 24%) | R28, f2fd43f |
-| Detailed routing | no violation | sign-off's routing check and the DRC deck pass; LVS finds no short | R28, f2fd43f |
-| Antennas | no net over the kit's ratios | no net over (R25: 3, R24: 4, R23: 84) | R28, f2fd43f |
-| Static IR drop | 3% per rail | own analysis, chip's met5 at the platform's pitch, SRAMs fed by the chip: 0.027% on VDD, 0.032% on VSS; sign-off's check is a 'tool:' row | R28 (`make ir-drop`) |
-| Power | -- | 202.0 mW on the workload (SRAMs as Liberty states them) | R28, f2fd43f |
-| Manufacturability rules | zero exceptions on the routed database | 0 exceptions: 759 clock trunks on met3 and met4 outside their via stacks (2,212 trunk pins, the 84 trunk diodes among them), padding of 15,407 cells, 821 reserved met4 tracks | R28 (`make manufacturability`) |
-| Scan chains | eight, shift through every chain | all eight pass in Verilator and Icarus on the routed netlist | R28 (`make scan-shift`) |
-| Four-state reset | no control output unknown | passes on the synthesized netlist, 739 clk edges after the release | R28 (`make four-state`) |
-| Bench coverage | 90% lines and branches | 99.64% lines, 98.99% branches (sign-off's coverage) | R28, f2fd43f |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control (sign-off's mutants); the three survivors argued in doc/plan.rst | R28, f2fd43f |
-| Gate-level simulation, equivalence | bench on both netlists; final equal to synthesized | gatesim 22 of 22; equiv 6 of 6 | R28, f2fd43f |
+| Core clock | 12.5 ns at ss_100C_1v60, 0.38 ns setup uncertainty | sign-off: setup +0.053 ns, every endpoint in both modes at all three corners | +0.064 ns |
+| Hold | 50 ps uncertainty | sign-off: +0.054 ns, every endpoint in both modes at all three corners | +0.057 ns |
+| Throughput | one carrier every 6 cycles | bench_carrier_cycles 6 (sign-off's bench) | 6 |
+| Last carrier to first covariance read | at most 9 cycles | 8 cycles in all six slot phases (`make latency`) | 8 cycles |
+| Cells | about 38,000 (planned 120,000 after synthesis) | 86,835 synthesized, 82,972 logic cells; 108,479 placed (goal 102,000: missed); sign-off's size check passes | 121,608, 117,907; 145,746 placed |
+| Cell area | -- | 950,245 um2 in the final layout (goal 890,000: missed) | 1,011,093 um2 |
+| Starting and final utilization | the released outline (3020 um, the floorplan check) | 44.4% of the 7.35 mm2 L core from the synthesized area; 47.8% final (cells and macros) (`make utilization`) | 44.8%, 48.6% |
+| Core clock skew | 0.6 ns | sign-off's clocks check passes; own check over 9,810 register and 18 macro clock pins: 0.441 ns at ss, 0.268 ns at tt, 0.193 ns at ff on the flow's nominal extraction; 0.596, 0.365 and 0.255 ns on the kit's maximum extraction (the hand-off SPEF) | 0.580, 0.359, 0.259 ns (nominal only) |
+| Clock slew | the SDC's 0.75 ns | sign-off's clocks check passes; 0.405 ns worst at ss over 13,861 clock network pins (`make clock-slew`) | 0.603 ns |
+| Signal slew, capacitance, fanout | Liberty and SDC limits | no pin over any limit at any corner (sign-off's electrical, 19 of 19) | none over |
+| Global routing overflow | none before detailed routing | none at the first route; one gcell over by 1 after the repairs' incremental routes, which detailed routing cleared | none |
+| Detailed routing | no violation | sign-off's routing check and the DRC deck pass; LVS finds no short | pass |
+| Antennas | no net over the kit's ratios | no net over | none over |
+| Static IR drop | 3% per rail | own analysis, chip's met5 at the platform's pitch, SRAMs fed by the chip: 0.027% on VDD, 0.038% on VSS; sign-off's check is a 'tool:' row | 0.027%, 0.032% |
+| Power | -- | 188.5 mW on the workload: 111.9 mW the macros' (macro_power_mw), 76.53 mW the standard cells' (goal 76.5: missed by 0.03 mW), 19.67 mW the clock network's (clock_power_mw) | 202.0 mW: 111.9, 90.0, 32.6 mW |
+| Manufacturability rules | zero exceptions on the routed database | 0 exceptions: 530 clock trunks on met3 and met4 outside their via stacks (2,937 trunk pins), padding of 15,876 cells, 821 reserved met4 tracks (`make manufacturability`) | 0 exceptions: 759 trunks, 15,407 cells, 821 tracks |
+| Scan chains | eight, shift through every chain | all eight (1401, 1401, 1402, 1401, 1402, 1401, 1402 and 86 flops) pass in Verilator and Icarus on the routed netlist (`make scan-shift`) | pass (1401 and 1402, 86) |
+| Four-state reset | no control output unknown | passes on the synthesized netlist, 739 clk edges after the release (`make four-state`) | pass |
+| Bench coverage | 90% lines and branches | 99.64% lines, 98.99% branches (sign-off's coverage) | 99.64%, 98.99% |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control (sign-off's mutants); the survivors argued in doc/plan.rst | 28 of 30, 19 of 20 |
+| Gate-level simulation, equivalence | bench on both netlists; final equal to synthesized | gatesim 22 of 22; equiv 6 of 6 | 22 of 22; 6 of 6 |
 
 ## Open items
 
 These are the rows of `signoff/pending`, with the reason that each is open.
 
-| Sign-off item | Figure | Reason |
+| Sign-off item | Figure (run R39) | Reason |
 | --- | --- | --- |
 | grid connected/VDD, VSS | 45 pins and shapes cut off per net | tool: the SRAM rings are reached only from the chip's met5 and are published as block pins, and the check judges the block alone; `scripts/ring_bars.py` lists the 36 bars for the chip (`doc/ring_bars.rst`) |
 | macros supply | 18 faults, one per ring and net | tool: as grid, each ring reaches the grid only through the chip's met5 |
-| ir drop | no figure: VDD and VSS are in 10 pieces | tool: the drop is computed only on a supply in one piece; `make ir-drop` stands in (0.027% and 0.032% against 3%) |
+| ir drop | no figure: VDD and VSS are in 10 pieces | tool: the drop is computed only on a supply in one piece; `make ir-drop` stands in (0.027% and 0.038% against 3%) |
 | lvs opens | VDD and VSS each in 10 pieces | tool: as grid, until the chip's met5 joins the rings |
+| goals placed_cells | 108,479 against 102,000 | goal of release 1.1 missed after three attempts (runs R30, R34) |
+| goals cell_area_um2 | 950,245 um2 against 890,000 | goal of release 1.1 missed after three attempts (runs R30, R34) |
+| goals standard_cell_power_mw | 76.531 mW against 76.5 | goal of release 1.1 missed by 0.03 mW after three attempts (runs R30, R31, R34) |
 
-The 'tool:' rows were run again with signoff 1.6d, as a notice asked: on the R25
-database alone (`--only grid,macros,ir,lvs`) and in the full runs R27, R29 and R28.
-Each fails as before, only because the rings reach the grid through the chip's met5.
-The antenna and slew rows are gone: with the split ECO round, sign-off found no antenna
-net and no slew pin (R29, R28). A notice asked for every 'tool:' row to be tried again: in run R37
-(signoff 1.6d, release 1.1's first full run) each of the four fails as before, on the
-same pieces of VDD and VSS.
+The 'tool:' rows were tried again with signoff 1.6d, as a notice asked, in runs R37 and
+R39: each fails as before, on the same pieces of VDD and VSS, only because the rings
+reach the grid through the chip's met5.
 
-The project's own checks that stand in for or add to sign-off, on run R28: `make
-clock-skew` passes (0.580 ns at ss against 0.6, with the platform's single nominal
-extraction model); `make clock-slew` passes (0.603 ns at worst); `make
-manufacturability` passes with 0 exceptions; `make ir-drop` passes (0.027% on VDD,
-0.032% on VSS).
+The project's own checks that stand in for or add to sign-off, on run R39: `make
+clock-skew` passes on the nominal and the maximum extraction; `make clock-slew`
+passes; `make manufacturability` passes with 0 exceptions; `make ir-drop` passes.
+
+Weak points of release 1.1, listed:
+
+- The skew on the kit's maximum extraction at ss is 0.596 ns, 4 ps inside the limit.
+  The signals that detailed routing puts round the trunks add coupling that the trunk
+  stage cannot see (`runs/r38_trunk_coupling_trials.rst`); the keep-outs beside the
+  trunks took only part of it. Per-leaf coupling offsets from an earlier routed run
+  (commit 4c6a7c9, trial R38d) brought the routed skew from 0.584 to 0.474 ns on that
+  extraction, but were not part of R39 and have not run through the ECO rounds and
+  sign-off; their table is not on main.
+- The goals miss, as listed above.
+- `signoff run --release` was not run, since its bars allow nothing open.
 
 ## Hand-off views
 
@@ -83,102 +90,81 @@ from the routed database, and reads each one back: the GDS, the LEF abstract wit
 outline, pins, supply ports and obstructions, Liberty models at ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95, the netlist with and without supply pins, one SPEF per
 extraction corner, one stand-alone SDC per mode, the pin order and the manufacturability
-report. `doc/integration.rst` explains how to read them. On run R28 every read-back
-check passes, every view equals R29's (the GDS and SPEF but for their dates), and `make
-handoff-cases` shows each check rejecting its bad inputs.
+report. `doc/integration.rst` explains how to read them. On run R39 every read-back
+check passes, and `make handoff-compare` finds the LEF abstract and pin order equal to
+release 1.0's. The clock insertion delays change (`doc/integration.rst`), so the chip
+must time the block again with 1.1's views.
 
-## Release 1.0
-
-Release 1.0 is the design and flow of commit f2fd43f with the pending list of commit
-a666273, built and checked by run R28 (above), with sign-off's verdict SIGNOFF OPEN.
-It contains the RTL, the constraints, the flow and the project's own checks, and the
-hand-off views that `make handoff` builds from the routed database into
-`build/handoff/`: the GDS, the LEF abstract, Liberty models at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95, the netlists without and with supply pins, SPEF at the
-min, nom and max extraction corners, the func and shift SDC, the pin order and the
-manufacturability report. No built view is committed.
-
-To rebuild it: clone the repository at commit a666273 (or a later commit that changes
-no flow input), keep `build/` empty, and run `make signoff`, then `make handoff`. Here,
-at the pinned thread counts (the flow 8, the detailed router 10, sign-off 8), `make
-signoff` took 4 hours 33 minutes and `make handoff` 9 minutes, and R28 rebuilt every
-database of the earlier runs byte for byte.
-
-Open in 1.0: the 'tool:' rows of the SRAM supplies (Open items), for which the chip's
-own checks must show every ring joined by its met5. `signoff run --release` was not
-run, since its bars allow nothing open.
-
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 recovers area and power at the released outline, without changing the
-function or the geometry that the chip sees. It is not released: its first full run
-(R37) ends in SIGNOFF FAIL, on one slew pin, one minimum-area violation and the missed
-goals, the project's skew check fails at ss, and no `make signoff` of its flow has run
-from a clean checkout yet. These parts of it are in
-the flow:
+function or the geometry that the chip sees. It is the design and flow of commit
+dda41b1, built and checked by run R39 (above), with sign-off's verdict SIGNOFF OPEN. It
+drops into the chip in place of 1.0 as geometry (the outline and notch, the nine macros'
+origins and orientations, every pin's side, layer, position and order, the straps, the
+36 ring bars and the reserved met4 tracks are 1.0's, as `make handoff-compare` shows),
+but its timing views change, and the chip must time the block again with them.
+
+What changed from 1.0:
 
 - The outline is held at 1.0's 3020 um side, and the floorplan check compares the die
   and the nine macros with 1.0's (`scripts/reference/floorplan_1.0.tsv`).
 - Synthesis maps the logic by area flow at ss and the covariance unit as 1.0 did
   (`flow/synth.tcl`, run R30). Placement ends with one setup repair pass.
-- The clock tree of the 1.1 clock plan (`doc/clock_plan_1_1.rst`, run R31), whose
-  trunks keep 1.0 um off every macro edge while they are routed (runs R33 to R36).
-- Global routing repairs antennas to a margin of 10% (run R34), and after the split
-  round a last ECO round resizes cells for setup and hold (`flow/eco_size.tcl`, R37).
-- `make handoff-compare` compares a release's LEF abstract and pin order with 1.0's
-  (`scripts/reference/handoff_1.0.tsv`); `make handoff` prints the Liberty models'
-  clock insertion delays beside 1.0's (`scripts/reference/insertion_1.0.tsv`); `make
-  unit-report` measures cells, area and power by unit (`runs/r28_by_unit.rst` for 1.0).
+- The clock tree of the 1.1 clock plan (`doc/clock_plan_1_1.rst`, run R31): fewer,
+  larger gate groups, balance by wire on the tree's own nets instead of delay chains,
+  and a shorter insertion delay (`doc/integration.rst`). Its trunks keep 1.0 um off every macro edge while
+  they are routed (runs R33 to R36), their via stacks are measured against the minimum
+  area and patched, and every long trunk wire has a signal keep-out on the next track
+  on each side through all signal routing (run R38, `doc/plan.rst`).
+- Global routing repairs antennas to a margin of 10% (run R34). The first ECO round
+  puts diodes, not buffers, at leaf clock pins over the antenna ratio, and after the
+  split round a last ECO round resizes cells for setup and hold with buf_8 or larger as
+  its only buffers (`flow/eco_size.tcl`).
+- `make handoff-compare`, the Liberty insertion table and `make unit-report`
+  (`runs/r28_by_unit.rst` measures 1.0 by unit).
 
-![Routed mersey_nsd, run R37: met1 to met4 of the GDS](runs/r37_routed_small.png)
+Before and after (sign-off's figures of R28 and R39):
 
-Run R37 (`runs/r37_release_1_1.rst`) is the flow of commit f612db7, run by `make
-signoff` from run R33's databases up to the tree stage; R33 was a clean clone of commit
-c30207a, whose files for those stages are the same. Its figures against release 1.0's:
-
-| Figure | 1.0 (run R28) | 1.1 so far (run R37) | Goal of 1.1 |
+| Figure | 1.0 (run R28) | 1.1 (run R39) | 1.1 against 1.0 |
 | --- | --- | --- | --- |
-| Sign-off's verdict | SIGNOFF OPEN (25 passed) | SIGNOFF FAIL: 21 passed; failed routing, drc and electrical; open the 'tool:' rows and the goals | -- |
-| Setup at ss, hold at ff (sign-off) | +0.064 ns, +0.057 ns | +0.063 ns, +0.054 ns | -- |
-| Synthesized cells, logic cells | 121,608, 117,907 | 86,835, 82,972 | recorded |
-| Placed cells (placed_cells) | 145,746 | 108,433 | at most 102,000: missed |
-| Cell area (cell_area_um2) | 1,011,093 um2 | 948,287 um2 | at most 890,000: missed |
-| Power on the workload | 202.0 mW | 188.6 mW | -- |
-| Standard cells (power_mw - macro_power_mw) | 90.0 mW | 76.7 mW | at most 76.5: missed |
-| Clock network (clock_power_mw) | 32.6 mW | 20.0 mW | -- |
-| Core clock skew at ss (`make clock-skew`) | 0.580 ns | 0.731 ns nominal, 0.795 ns maximum extraction: fails 0.6 | -- |
-| clk insertion at ss (Liberty model) | 6.469 to 7.007 ns | 5.742 to 6.499 ns | -- |
-| Signal slew | no pin over | 1 pin over: u_bgcov1.u_mem/din0[31], 0.778 ns | -- |
-| Routing and DRC | clean | 1 met3 minimum-area violation on a clock trunk | -- |
-| Antennas | no net over | no net over | -- |
-| Manufacturability rules | 0 exceptions | 0 exceptions: 530 trunks, 15,876 padded cells, 821 reserved tracks | -- |
-| Bench, coverage, mutants, gatesim, equiv | pass | pass: 99.64% lines, 98.99% branches, 28 of 30 and 19 of 20 mutants, 22 of 22, 6 of 6 | -- |
-| Starting and final utilization (`make utilization`) | 44.8%, 48.6% | 44.4%, 47.8% (the floorplan check holds the outline) | -- |
-| Clock slew (`make clock-slew`) | 0.603 ns | 0.462 ns over 13,861 clock network pins | -- |
+| Synthesized cells | 121,608 | 86,835 | 0.71 |
+| Placed cells (placed_cells) | 145,746 | 108,479 | 0.74 (goal 0.70) |
+| Cell area (cell_area_um2) | 1,011,093 um2 | 950,245 um2 | 0.94 (goal 0.88) |
+| Power on the workload | 202.0 mW | 188.5 mW | 0.93 |
+| Standard cells (power_mw - macro_power_mw) | 90.0 mW | 76.53 mW | 0.850 (goal 0.85: 76.5 mW) |
+| Clock network (clock_power_mw) | 32.6 mW | 19.67 mW | 0.60 |
 
-The hand-off views of R37 pass every read-back check, and `make handoff-compare` finds
-the LEF abstract and pin order equal to 1.0's (outline, 321 pins in their order, straps,
-36 ring bars, obstructions, 821 reserved tracks); the manufacturability report has 0
-exceptions. The clock insertion delays fall (`doc/integration.rst`), so the chip must
-time the block again with 1.1's views when it is released.
+To rebuild 1.1: clone the repository at commit dda41b1, keep `build/` empty, and run
+`make signoff`, then `make handoff`. Here, at the pinned thread counts (the flow 8, the
+detailed router 10, sign-off 8), `make signoff` took 3 hours 20 minutes (run R39).
+Main's flow files after dda41b1 add the coupling-offset mechanism of the trunk stage
+(commit 0191cb8), which reads `flow/clock_leaf_offsets.tsv` when it is present; main
+holds no such table, so by the diff the stage then adds nothing to any arrival and
+keeps two balance rounds. No run of main after dda41b1 was made.
 
-Open in 1.1:
+To rebuild 1.0: clone at commit a666273 and do the same; it took 4 hours 33 minutes
+(run R28, below).
 
-- Sign-off's electrical check: u_bgcov1.u_mem/din0[31] at 0.778 ns at ss, driven by a
-  clkdlybuf4s15_1 that the size round's `repair_design` put in for a fanout violation.
-- Sign-off's routing and DRC checks: one met3 polygon of 0.231 um2 (under 0.24) in the
-  via stack of the trunk clk_region_623_net at clk_open_gate_60/CLK, (2540.48,
-  1110.83) um, left by the trunk stage's router, which read it clean.
-- `make clock-skew` fails at ss: 0.731 ns on the nominal extraction and 0.795 ns on the
-  maximum one, against 0.6 ns (0.433 and 0.299 ns at tt and ff). Two causes were read:
-  the first ECO round's antenna repair put a buffer in front of the clock pins of three
-  registers on leaf nets (eco_antenna_buf_5_4_23 makes the latest pin, 6.756 ns), and
-  the 16 capture flops and one SRAM clock pin of u_imcov1 come 0.07 to 0.13 ns before
-  the rest (earliest 6.025 ns). Neither is fixed yet.
-- The three goals miss (`signoff/pending`, with the attempts of runs R30, R31 and R34).
-- One `make signoff` from a clean checkout of the flow that fixes the skew.
+Open in 1.1: the 'tool:' rows of the SRAM supplies (for which the chip's own checks
+must show every ring joined by its met5) and the three goals, as listed under Open
+items, with the weak points there.
 
-Release 1.0 is rebuilt from its own commit, a666273, as its section says.
+## Release 1.0
+
+Release 1.0 is the design and flow of commit f2fd43f with the pending list of commit
+a666273, built and checked by run R28: `make signoff` in a clean clone of commit
+f2fd43f, with an empty build folder and an empty home folder, `signoff run --record`
+and the project's own checks, with `make handoff` beside its sign-off step
+(`runs/r28_clean_checkout.rst`). Sign-off's verdict was SIGNOFF OPEN, with 25 checks
+passed and the four 'tool:' rows open. Every database of R28 equals, byte for byte, the
+one of the runs that it repeats (R25 up to the third ECO round, R29 from the split
+round on). Its figures are the 1.0 column above; its picture is
+`runs/r29_routed_small.png` (R29, the same GDS).
+
+To rebuild it: clone the repository at commit a666273 (or a later commit of 1.0 that
+changes no flow input), keep `build/` empty, and run `make signoff`, then `make
+handoff`. Here `make signoff` took 4 hours 33 minutes and `make handoff` 9 minutes.
 
 ## Layout of the repository
 
@@ -214,6 +200,7 @@ Verilator, KLayout, Icarus Verilog, Python 3 and the sky130A kit in `$PDK_ROOT`
 | `make handoff-insertion`, `make insertion-reference` | the Liberty models' clock insertion delays beside release 1.0's (`scripts/reference/insertion_1.0.tsv`); that table written from `build/handoff/` |
 | `make unit-report` | cells, area and power by unit and by kind, from a final database and sign-off's power (`UNIT_DB=`, `UNIT_POWER=`) |
 | `make manufacturability clock-skew clock-slew clock-leaf-spread clock-power utilization ir-drop` | the project's layout checks on `build/flow/6_final.odb` (`CHECK_DB=` for another, `CHECK_SPEF=` for extracted wires) |
+| `make clock-leaf-offsets` | the trunk stage's coupling offsets per clock leaf, written to `flow/clock_leaf_offsets.tsv` from a run's trunk-stage and routed databases (`OFFSETS_RUN=` names the run) |
 | `make picture`, `make routed-picture` | the placed picture (`PICTURE_STAGE=`), and met1 to met4 of the GDS |
 | `make scan-shift latency four-state` | the scan shift through every chain, the decision latency over the slot phases, the four-state run |
 | `make *-cases` | each own check on its bad input, which it must reject |
