@@ -520,8 +520,8 @@ lies nearest the mean, so the port budgets count from the built tree's mean arri
 Every later stage reads the SDC the same way, on its own parasitics. R31's tree arrives
 6.30 to 6.39 ns after the pin at ss on the placement estimate, and its leaves' latest
 sinks 5.03 to 5.22 ns on the routed trunks of the trunk stage (nominal extraction). The
-integration notes (Clock latency and skew) still give 1.0's insertion, and take 1.1's
-once a 1.1 database is signed off (design review, case K7).
+integration notes (Clock latency and skew) give release 1.1's insertion, from run R39's
+Liberty models (5.637 to 6.205 ns at ss), beside 1.0's (design review, case K7).
 
 Repair then works on the built tree. Design repair (slew, capacitance and fanout) comes
 first, and the tree database ``5_0_tree.odb`` is written after it. Setup repair follows
@@ -639,6 +639,11 @@ stops before it routes anything if the table does not name exactly the leaves of
 tree, and with offsets the balance runs up to six rounds, since a gate takes at most
 its stub limit a round. The table is generated and committed with its generator; a
 changed tree needs a routed run without it (remove the file) and the table made again.
+Release 1.1 (run R39) was built without a table: its routed skew at ss on the maximum
+extraction read 0.590 ns before the ECO rounds and 0.596 ns in the final layout. With
+R38b's table (commit 4c6a7c9) the trunk stage of trial R38d took six rounds, and its
+routed skew read 0.474 ns on the same extraction; that table is not on main, since no
+full run has been made with it.
 
 The detailed router would reroute the trunks with the signals whatever their wire type,
 so the stage then makes each trunk a special net with its shapes as special wires,
