@@ -107,3 +107,15 @@ and detailed routing the skew at ss on the maximum extraction read 0.474 ns, fro
 u_imcov1 group is no longer at the early end. The insertion rose by about 0.2 ns, and
 setup at ss after global-route repair fell to -0.313 ns (R38b: -0.162 ns), which the
 ECO rounds must recover.
+
+R38d was then taken on through the ECO rounds in its own folder (6 flow and 6 router
+threads, beside run R39). The three repair rounds closed setup at ss to +0.032,
++0.052 and +0.058 ns after their repairs, and the split round's input read +0.051 ns.
+The split round put 160 repeaters on 47 nets, and its routing left -0.298 ns on 15
+endpoints (worst clk_open_gate_80/SCE). The size round's ``repair_design`` found
+nothing to repair, and its first sizing move then stopped OpenROAD with a segmentation
+fault in ``grt::GlobalRouter::addDirtyNet`` (from ``odb::dbInst::swapMaster``), the
+crash that R37's first size round met. So ``repair_design`` ahead of the sizing sets
+the resizer up only when it changes something; in R39 the size round found no setup
+violation and sized nothing, so it did not meet the crash. R38d ended there, without a
+final database.
