@@ -800,7 +800,11 @@ R37 that put a clkdlybuf4s15_1 on a net with a fanout violation, sized on no wir
 in sign-off. So during that ``repair_design`` every buffer, delay cell and inverter but
 buf_8, buf_12 and buf_16 is dont_use, and all of them are free again for the sizing
 and the hold repair. On R37's split-round database the round then put in two buf_8 for
-the three fanout violations and took setup from -0.014 to +0.063 ns as before.
+the three fanout violations and took setup from -0.014 to +0.063 ns as before. That
+``repair_design`` sets the resizer up only when it changes something: in trial R38d it
+found nothing to repair, and the first sizing move crashed as before, with 15
+endpoints at up to -0.298 ns. In release 1.1's run R39 the round had no setup
+violation to repair. The crash is open.
 
 The first round's antenna repair put its buf_8 beside every input over the ratio on a
 net with diodes, leaf clock nets included: in R37 three stood between a leaf buffer

@@ -80,8 +80,13 @@ Weak points of release 1.1, listed:
   (commit 4c6a7c9, trial R38d) brought the routed skew from 0.584 to 0.474 ns on that
   extraction, but were not part of R39 and have not run through the ECO rounds and
   sign-off; their table is not on main.
+- The last ECO round (size mode) can stop OpenROAD: in trial R38d its first sizing
+  move crashed (`grt::GlobalRouter::addDirtyNet`) after a `repair_design` that changed
+  nothing, with 15 endpoints to repair. In R39 that round had no setup violation to
+  repair and sized nothing. A split round that leaves setup negative would meet it.
 - The goals miss, as listed above.
-- `signoff run --release` was not run, since its bars allow nothing open.
+- `signoff run --release` was not run, since its bars allow nothing open; `make
+  handoff-cases` was not run on R39's views.
 
 ## Hand-off views
 
