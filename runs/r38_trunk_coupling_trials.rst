@@ -119,3 +119,11 @@ crash that R37's first size round met. So ``repair_design`` ahead of the sizing 
 the resizer up only when it changes something; in R39 the size round found no setup
 violation and sized nothing, so it did not meet the crash. R38d ended there, without a
 final database.
+
+One session of the size round was then run on R38d's split-round database with
+``global_route -start_incremental`` ahead of the sizing and ``global_route
+-end_incremental`` after the hold repair (a copy of ``flow/eco_size.tcl``, not
+committed): it did not crash, sized 18 cells and took setup at ss from -0.298 to
+-0.213 ns (RSZ-0062, not all repaired), and wrote its placed database; its routing was
+not run. So the incremental global route holds the crash off, but sizing alone does not
+close what R38d's split round left.

@@ -83,7 +83,10 @@ Weak points of release 1.1, listed:
 - The last ECO round (size mode) can stop OpenROAD: in trial R38d its first sizing
   move crashed (`grt::GlobalRouter::addDirtyNet`) after a `repair_design` that changed
   nothing, with 15 endpoints to repair. In R39 that round had no setup violation to
-  repair and sized nothing. A split round that leaves setup negative would meet it.
+  repair and sized nothing. A split round that leaves setup negative would meet it. In
+  one session on R38d's database an incremental global route around the sizing held
+  the crash off, but sizing alone took setup only from -0.298 to -0.213 ns (R38); it
+  is not in the flow.
 - The goals miss, as listed above.
 - `signoff run --release` was not run, since its bars allow nothing open; `make
   handoff-cases` was not run on R39's views.
