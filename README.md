@@ -200,7 +200,7 @@ Verilator, KLayout, Icarus Verilog, Python 3 and the sky130A kit in `$PDK_ROOT`
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command (71 minutes from a clean clone here, beside other runs, most of it in placement): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the routing-DEF cases; the flow through placement; sign-off's early run on the placed database; the floorplan and scan check, and the floorplan and constraint checks on their bad inputs (a turned and a moved macro among them) |
+| `bash .ci/run` | the test command (47 minutes from a clean clone of commit f281394 here, with an empty home folder, beside other runs, most of it in placement; 11 passed, 0 failed): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the routing-DEF, trunk-geometry and clock-leaf-offset cases; the flow through placement; sign-off's early run on the placed database; the floorplan and scan check, and the floorplan and constraint checks on their bad inputs (a turned and a moved macro among them) |
 | `make signoff` | the whole flow from the committed files to GDS, `signoff run` with `--record`, then the project's own checks below; outside CI |
 | `make synth floorplan pdn place cts clock-route grt route eco final gds spef` | the flow, stage by stage, into `build/flow/` (`eco` runs the three repair ECO rounds and the split round; `ROUTE_END_ITER=` bounds the detailed router's rounds) |
 | `make handoff`, `make handoff-check`, `make handoff-cases` | the hand-off views and their read-back; each read-back check on its bad input |
