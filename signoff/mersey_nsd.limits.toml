@@ -10,7 +10,9 @@ kit = "sky130hd"
 cells = 120000
 
 [limits]
-ir_drop_pct = 3.0
+# The rail limit of 3% is shared with the chip, since the drops add; the block's share
+# is 1%, as the integration notes give it to the chip.
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "met4"
