@@ -88,11 +88,14 @@ module mersey_nsd (
     .reset_n_out (apb_rst_n)
   );
 
-  nsd_reset_sync u_core_alive (
-    .clk         (pclk),
-    .reset_n_in  (core_rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (core_alive_pclk)
+  // The core-reset status reaches the APB side through one two-flop synchronizer on
+  // pclk, for its fall as well as its rise. It has no reset of its own, so that presetn
+  // does not hide a core that is running.
+  nsd_sync u_core_alive (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_alive_pclk)
   );
 
   // register access
@@ -199,6 +202,7 @@ module mersey_nsd (
 
   // ingest
   logic [9:0]  writeback_pointer;
+  logic [9:0]  symbol_first_active;
   logic        buffer_write;
   logic [8:0]  buffer_address;
   logic [63:0] buffer_data;
@@ -231,6 +235,7 @@ module mersey_nsd (
     .carrier_data      (carrier_data),
     .symbol_start      (symbol_start),
     .symbol_complete   (symbol_complete),
+    .symbol_first_active (symbol_first_active),
     .ingest_active     (ingest_active),
     .event_frame_error (event_frame_error),
     .event_overrun     (event_overrun)
@@ -438,6 +443,7 @@ module mersey_nsd (
     .rst_n                 (core_rst_n),
     .detect_clock_enable   (detect_clock_enable),
     .symbol_complete       (symbol_complete),
+    .symbol_first_active   (symbol_first_active),
     .decision_valid        (decision_valid),
     .decision_impulse      (decision_impulse),
     .detect_mask           (detect_mask),

@@ -51,7 +51,8 @@ module nsd_apb_bridge (
   );
 
   // The access starts on psel alone, so that one whose setup cycle fell inside the
-  // reset release still completes. While the core is in reset it ends at once.
+  // reset release still completes. While the APB side sees the core in reset (through
+  // u_core_alive, two pclk edges after rst_n falls or rises) it ends at once.
   assign access_idle = ~request_pclk & ~pready;
   assign access_refused = access_idle & psel & ~core_alive_pclk;
   assign access_start = access_idle & psel & core_alive_pclk & ~acknowledge_pclk;

@@ -32,6 +32,7 @@ module nsd_ingest (
 
   output logic         symbol_start,
   output logic         symbol_complete,
+  output logic [9:0]   symbol_first_active,
   output logic         ingest_active,
   output logic         event_frame_error,
   output logic         event_overrun
@@ -129,6 +130,25 @@ module nsd_ingest (
     buffer_first <= index_zero;
     buffer_last <= index_expected & expected_last;
   end
+
+  // First active carrier of the symbol in ingest, by the mask that it is taken and
+  // detected with (512 while none is seen). With symbol_complete it also counts the
+  // carrier in the buffer stage and carrier 511, so that the write-back pointer can
+  // take it at the edge that ends the symbol.
+  logic [9:0] first_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      first_seen <= 10'd512;
+    else if (carrier_valid & carrier_first)
+      first_seen <= carrier_active ? 10'd0 : 10'd512;
+    else if (carrier_valid & carrier_active & first_seen[9])
+      first_seen <= {1'b0, buffer_address};
+  end
+
+  assign symbol_first_active = ~first_seen[9] ? first_seen
+                             : carrier_valid & carrier_active ? {1'b0, buffer_address}
+                             : ingest_mask[511] ? 10'd511 : 10'd512;
 
   // variance read on u_bgcov0 port 1, sampled at the next edge
   assign variance_read = buffer_write;

@@ -19,6 +19,7 @@ module nsd_sequencer #(
 
   // symbol in ingest and its decision
   input  logic         symbol_complete,
+  input  logic [9:0]   symbol_first_active,
   input  logic         decision_valid,
   input  logic         decision_impulse,
   input  logic [511:0] detect_mask,
@@ -375,12 +376,17 @@ module nsd_sequencer #(
     end
   end
 
-  // It follows the stages one cycle late, so it moves only after the write edge.
+  // It follows the stages one cycle late, so it moves only after the write edge. From
+  // the end of a symbol to its decision it holds the symbol's first active carrier
+  // (512 when none is active): nothing of the symbol is read yet, and a masked carrier
+  // is never written back.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       writeback_pointer <= 10'd512;
-    else if (symbol_complete | pending)
-      writeback_pointer <= '0;
+    else if (symbol_complete)
+      writeback_pointer <= symbol_first_active;
+    else if (pending)
+      writeback_pointer <= writeback_pointer;
     else if (~running)
       writeback_pointer <= 10'd512;
     else if (oldest_valid)
