@@ -323,23 +323,30 @@ own clock, so a reset must stay low for the minimum length with both clocks runn
 Each reset may be asserted alone at any time, and both together.
 
 While the core is in reset (rst_n low, and until 2 clk cycles after its release), FFT
-carriers are ignored, and chan_ready, llr_valid and impulse_flag are low. The APB side
-sees the core running from the second rising pclk edge after that. An access whose
-setup cycle starts at that edge or later completes normally, and an earlier one ends
-with PSLVERR at once and has no effect. After the
-release the initialisation sweep runs, so the first symbol must start at least 512
-cycles later (its carriers before that are dropped).
+carriers are ignored, and chan_ready, llr_valid and impulse_flag are low. After the
+release the initialisation sweep runs. A carrier 0 is taken from the 515th clk edge
+after rst_n rises (the 516th when the release meets an edge), and carriers before it
+are dropped without a count.
+
+The APB side sees the core's reset status only through a two-flop synchronizer on
+pclk. It sees the core in reset from the second rising pclk edge after rst_n falls,
+and running from the second rising pclk edge after the core leaves reset (the third
+in either case when the change meets an edge). An access whose setup cycle starts
+while it sees the core in reset ends with PSLVERR after 2 cycles and has no effect.
+
+An access still in progress at the edge from which the APB side sees the core in
+reset ends at the next edge, so pready is high from the third rising pclk edge after
+rst_n falls at the latest (the fourth when the fall meets an edge). It ends OKAY if the
+APB side has seen its acknowledge by the first of those edges, and a read then returns
+the data read before the reset. Otherwise it ends with PSLVERR. Either way every
+register then has its reset value.
 
 While only presetn is low, the core keeps running with its register values and its
 traffic is not disturbed. An APB access that is in progress when presetn falls is
 abandoned by the bus. If its request had reached the core, the core still performs it;
-otherwise it is not performed. An access in the first cycle after presetn rises
-completes normally.
-
-The core-reset status reaches the APB side as soon as rst_n falls. An access in progress
-at that moment ends OKAY if the APB side had already seen its acknowledge, and a read
-then returns the data read before the reset. Otherwise it ends with PSLVERR. Either way
-every register then has its reset value. An access that starts right after presetn
-rises gets 2 extra wait cycles, and presetn's minimum length (100 ns) is longer than
-the core's longest response (about 75 ns), so a request in flight always completes
-before a new one can start.
+otherwise it is not performed. An access that starts in the first cycle after presetn
+rises completes normally if the APB side sees the core running from the next pclk
+edge, and otherwise ends with PSLVERR. It gets 1 extra wait cycle (2 when presetn rises
+at a pclk edge), and takes 3 cycles when it is refused. presetn's minimum length
+(100 ns) is longer than the core's longest response (about 75 ns), so a request in
+flight always completes before a new one can start.
