@@ -137,7 +137,7 @@ four-state-cases:
 
 # Sign-off from the committed files to GDS, then the project's own layout and
 # simulation checks on the result; every check runs, and any failure fails the target.
-OWN_CHECKS = manufacturability clock-skew clock-slew utilization ir-drop scan-shift latency four-state
+OWN_CHECKS = manufacturability clock-skew clock-slew utilization ir-drop reset-crossing scan-shift latency four-state
 
 # The layout checks read the wires extracted from the final layout.
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.spef $(SRAM_ANTENNA_LEF)

@@ -15,7 +15,7 @@ CASE_DB ?= $(FLOW_BUILD)/5_cts.odb
 MAKE_CASE = CASE_DB=$(CASE_DB) CASE_DIR=$(CASES) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit
 
 .PHONY: manufacturability manufacturability-cases clock-skew clock-skew-cases clock-slew clock-slew-cases utilization \
-  ir-drop ir-drop-cases clock-leaf-spread clock-leaf-spread-cases clock-leaf-offsets clock-leaf-offsets-cases clock-power clock-power-cases
+  ir-drop ir-drop-cases reset-crossing reset-crossing-cases clock-leaf-spread clock-leaf-spread-cases clock-leaf-offsets clock-leaf-offsets-cases clock-power clock-power-cases
 
 manufacturability:
 	mkdir -p $(PHYS_REPORTS)
@@ -174,8 +174,8 @@ ir-drop:
 	  REPORT_DIR=$(PHYS_REPORTS) CHECK_DB=$(CHECK_DB) $(CHECK) -log $(PHYS_REPORTS)/ir_drop.log scripts/ir_drop.tcl
 
 # VDD with every fourth strap column alone must fall apart, the workload's power times
-# 40 must take VDD over the limit, and the placed database must not match the routed
-# one's instance power.
+# 60 must fail the block's 1% with a drop under the rail's 3%, and the placed database
+# must not match the routed one's instance power.
 ir-drop-cases:
 	mkdir -p $(CASES)
 	CASE_DB=$(CHECK_DB) CASE_DIR=$(CASES) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit \
@@ -183,15 +183,32 @@ ir-drop-cases:
 	if $(MAKE) --no-print-directory ir-drop PHYS_REPORTS=$(CASES)/ir_thin CHECK_DB=$(CASES)/ir_drop_thin.odb > /dev/null; then \
 	  echo "the thinned VDD grid passed the IR drop check"; exit 1; fi
 	grep "^\[ERROR PSM-0069\] Check connectivity failed on VDD" $(CASES)/ir_thin/ir_drop.log
-	awk 'BEGIN { FS = OFS = "\t" } NR > 1 { for (column = 3; column <= 6; column++) $$column *= 40 } { print }' \
-	  $(IR_POWER) > $(CASES)/ir_power_x40.tsv
-	if $(MAKE) --no-print-directory ir-drop PHYS_REPORTS=$(CASES)/ir_heavy IR_POWER=$(CASES)/ir_power_x40.tsv > /dev/null; then \
-	  echo "40 times the power passed the IR drop check"; exit 1; fi
-	grep "^VDD .* FAIL$$" $(CASES)/ir_heavy/ir_drop.rpt
+	awk 'BEGIN { FS = OFS = "\t" } NR > 1 { for (column = 3; column <= 6; column++) $$column *= 60 } { print }' \
+	  $(IR_POWER) > $(CASES)/ir_power_x60.tsv
+	if $(MAKE) --no-print-directory ir-drop PHYS_REPORTS=$(CASES)/ir_heavy IR_POWER=$(CASES)/ir_power_x60.tsv > /dev/null; then \
+	  echo "60 times the power passed the IR drop check"; exit 1; fi
+	awk '$$1 == "VDD" && $$5 > 1.0 && $$5 < 3.0 && $$6 == 1.0 && $$NF == "FAIL" { found = 1 } END { exit !found }' \
+	  $(CASES)/ir_heavy/ir_drop.rpt
 	if $(MAKE) --no-print-directory ir-drop PHYS_REPORTS=$(CASES)/ir_place CHECK_DB=$(FLOW_BUILD)/4_place.odb > /dev/null; then \
 	  echo "the placed database passed the IR drop check"; exit 1; fi
 	grep "^FAIL [0-9]* instances differ" $(CASES)/ir_place/ir_drop.log
 	echo "ir drop cases fail as expected"
+
+# The core's synchronized reset may reach the pclk domain only at the data input of
+# u_core_alive's first stage (sign-off's crossings check does not judge reset-domain
+# crossings). The bad input moves the pready flop's reset onto it.
+reset-crossing:
+	mkdir -p $(PHYS_REPORTS)
+	REPORT_DIR=$(PHYS_REPORTS) CHECK_DB=$(CHECK_DB) $(CHECK) -log $(PHYS_REPORTS)/reset_crossing.log scripts/reset_crossing.tcl
+
+reset-crossing-cases:
+	mkdir -p $(CASES)
+	$(MAKE_CASE) -log $(CASES)/reset_crossing_case.log tests/cases/reset_crossing/reset_pin.tcl
+	if $(MAKE) --no-print-directory reset-crossing PHYS_REPORTS=$(CASES)/reset_crossing \
+	  CHECK_DB=$(CASES)/reset_crossing.odb > /dev/null; then \
+	  echo "a pclk flop reset by the core reset passed the reset crossing check"; exit 1; fi
+	grep -q '^FAIL pclk pins reached: .*u_apb_bridge.pready.*/RESET_B' $(CASES)/reset_crossing/reset_crossing.log
+	echo "reset crossing cases fail as expected"
 
 # Unit report: cells, area and power of each unit and each kind of cell, at synthesis
 # (the flow's 1_synth.v) and in the final layout (UNIT_DB, with sign-off's per-instance

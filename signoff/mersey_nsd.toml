@@ -62,9 +62,10 @@ modes = ["func"]
 reason = "both resets assert asynchronously and release through nsd_reset_sync in their own domain"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset.second_stage"]
-reason = "the core's synchronized reset clears the pclk-side core-alive status through u_core_alive"
+to = ["u_core_alive.first_stage"]
+reason = "the core-reset status into pclk as data through u_core_alive, for its fall as well as its rise"
 
 [[crossing]]
 scheme = "other"
