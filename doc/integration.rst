@@ -137,7 +137,8 @@ their ring bars: 8 mW per macro, 72 mW for the nine (40 mA per rail at 1.8 V), w
 the block's grid does not carry. The block's grid carries the standard cells' current
 alone.
 
-The block's own drop analysis (``make ir-drop``) feeds its grid where the chip's met5
+The block's own drop analysis (``make ir-drop``) fails a drop over the block's 1% on
+either rail. It feeds its grid where the chip's met5
 crosses the met4 straps. It takes the chip's met5 to be laid as the sky130hd platform
 lays its own: horizontal straps 1.6 um wide, 27.2 um apart per net, VDD 13.6 um above
 the block's bottom edge and VSS half a pitch above it, with a via4 at every crossing of
@@ -152,9 +153,9 @@ Clocks and resets
 clk (80 MHz) and pclk (40 MHz) are asynchronous, and both enter as plain ports with no
 generated clocks inside. rst_n and presetn are asynchronous, active low, at least
 100 ns long with both clocks running. After rst_n rises the block sweeps its covariance
-memories for 512 cycles and ignores the FFT until then. The channel memory is undefined
-after power-up and after every core reset, so the channel estimator must write every
-active carrier before the first symbol.
+memories and ignores the FFT for 514 cycles (2 to leave reset, then the 512-cycle
+sweep). The channel memory is undefined after power-up and after every core reset, so
+the channel estimator must write every active carrier before the first symbol.
 
 Test
 ----

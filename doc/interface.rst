@@ -115,7 +115,9 @@ Throughput and latency
 Detection runs at one active carrier every 6 cycles while llr_ready is high. The first
 covariance read of a symbol comes at most 9 cycles after the cycle in which carrier
 511 is sampled at the port (8 cycles in this design). The first LLR word of a symbol
-leaves the block 80 cycles after carrier 511.
+leaves the block 80 cycles after carrier 511: llr_valid of the first word rises after
+the 79th clk edge after the one that samples carrier 511, so with llr_ready high the
+word is transferred on the 80th.
 
 LLR stream
 ~~~~~~~~~~
@@ -126,8 +128,9 @@ llr_data hold. llr_ready may be held low for any time. The block then stops issu
 carriers to detection once its output FIFO and the carriers in flight would fill it,
 and no word is lost. A stall delays detection, which can make the next symbol's
 carriers arrive before the block has finished with the same carriers of the current
-symbol (see Overrun). With the product's timing, a stall of up to 382 cycles that starts
-when a symbol's first LLR word is taken loses nothing (the plan derives the figure).
+symbol (see Overrun). A stall of up to 382 cycles that starts when a symbol's first LLR
+word is taken loses nothing when carrier 0 of the next symbol comes 446 cycles after
+carrier 511, and so also at the product's 451.2 cycles (the plan derives the figure).
 
 Impulse flag
 ~~~~~~~~~~~~
@@ -170,8 +173,8 @@ up to k of the symbol in detection. When a carrier arrives earlier than that, it
 dropped, OVERRUNS is incremented, the symbol is dropped as above, and ingest goes to
 discard. This happens only after a long llr_ready stall, an FFT burst faster than one
 carrier every 6 cycles, or a symbol that starts right after the previous one. The
-symbol in detection is not affected. A carrier 0 that arrives inside a symbol and
-cannot be taken counts both a framing error and an overrun.
+symbol in detection is not affected. Only a carrier that ingest would take (carrier 0,
+or the expected index inside a symbol) counts an overrun.
 
 Channel port
 ------------
@@ -179,13 +182,16 @@ Channel port
 A channel word is transferred on a rising edge at which chan_valid and chan_ready are
 both high. chan_ready comes from a flip-flop. It is high while the one-entry holding
 register is empty, and low in the cycle after a transfer until the word has been
-written to the channel memory. chan_valid, chan_index and chan_data must hold while
+written to the channel memory. When nothing holds the word, chan_ready is low for the
+2 cycles after a transfer, so the port takes a word every 3 cycles. chan_valid, chan_index and chan_data must hold while
 chan_valid is high and chan_ready is low.
 
 The word of carrier j is written into the channel memory at once, unless j lies
 between the oldest carrier of the symbol in detection whose covariance update is not
-done and the next carrier to be read (both included, masked carriers in that range
-too). It then waits in the holding register until j leaves that range. So the
+done and the next carrier to be read, or the last one read once none is left (both
+included, masked carriers in that range too). It then waits in the holding register
+until j leaves that range. Whether a word that arrives between the edge that samples
+carrier 511 and the symbol's first detection read is used by that symbol is free. So the
 detection of a carrier and its covariance update always use the same channel word,
 and each carrier of a symbol uses either the word held before the transfer or the
 new one. The channel memory is not cleared at reset: its content is undefined after
@@ -251,6 +257,9 @@ Bit    Name            Meaning
 4      IMPULSE         the value of impulse_flag
 =====  ==============  ==========================================================
 
+Words that wait in the output FIFO are not in flight. DETECT_ACTIVE falls, and CTRL.INIT
+is accepted, once the last active carrier has been written back.
+
 Settings and their shadow copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -304,7 +313,7 @@ needed to start it.
 With clk at 80 MHz and pclk at 40 MHz an access takes 6 pclk cycles including the setup
 cycle (150 ns), or 7 when the clock edges nearly coincide. An access that follows
 another at once waits for the previous acknowledge to fall and takes about 8 cycles
-(200 ns). An access refused because the core is in reset takes 2 cycles.
+(200 ns). An access refused because the APB side sees the core in reset takes 2 cycles.
 
 Resets
 ------

@@ -26,7 +26,7 @@ Detection runs at one active carrier every 6 cycles. It can only start once carr
 511 has arrived, because the impulse decision needs the whole symbol. A full symbol
 then takes 3072 cycles of detection, so detection of carrier k of symbol n happens at
 about 8 + 6k cycles after carrier 511 of symbol n, while ingest writes carrier k of
-symbol n+1 at about 446 + 6.4k cycles. Detection gains 0.4 cycles per carrier on the
+symbol n+1 at about 451.2 + 6.4k cycles. Detection gains 0.4 cycles per carrier on the
 FFT, so carrier 0 is the tightest point (see Overrun margin).
 
 Units
@@ -105,7 +105,7 @@ sqrt(v) = s 2^(1-e).
    m = (x0 h + 2^14) >> 15, clamped to 1 .. 16384.
 4. Root: s = (M m) >> 14.
 
-The relative error is below 4e-4 (about 11 bits) over the whole range. The step uses
+The relative error over the whole range is below 4e-4 for m and 5e-4 for s. The step uses
 three unsigned multiplications of 16x16 or less, and the root a fourth.
 
 Whitening
@@ -308,6 +308,10 @@ carrier 511 to impulse_flag                   7
 carrier 511 to the first LLR word             80
 ============================================  ==========
 
+The last two count clk edges from the one that samples carrier 511. llr_valid of the
+first word rises after the 79th, so with llr_ready high the word is transferred on the
+80th.
+
 A carrier is issued only when the output FIFO has room for it and for every carrier
 already in flight, so the datapath never stalls once a carrier has started. With
 llr_ready high, a carrier holds its credit for about L cycles, so sustaining one carrier
@@ -321,15 +325,17 @@ Overrun margin
 
 Without a stall, the active carrier of rank k of symbol n is written back about
 88 + 6k cycles after carrier 511 of symbol n, and the write-back pointer passes it two
-cycles later. With the product's timing, carrier k of symbol n+1 arrives 446 + 6.4k
-cycles after carrier 511 of symbol n. The margin is therefore 356 + 0.4k cycles, at
-least 356 at carrier 0.
+cycles later. With the product's timing, carrier k of symbol n+1 arrives 451.2 + 6.4k
+cycles after carrier 511 of symbol n. The margin is therefore about 361 + 0.4k cycles,
+at least 361 at carrier 0.
 
 A stall of llr_ready delays the write-backs by its length, less what the credits absorb:
 with llr_ready high about 13 of the 15 credits are in use, so two more carriers issue
 during a stall, and issue resumes within one slot after it. For a stall that starts when
-a symbol's first LLR word is taken, with every carrier active and the product's timing,
-the longest stall that loses nothing is **382 cycles** (4.8 us). A longer one makes the
+a symbol's first LLR word is taken, with every carrier active and carrier 0 of the next
+symbol 446 cycles after carrier 511, the longest stall that loses nothing is **382
+cycles** (4.8 us). The product's gap is 451.2 cycles, so at its timing the figure holds
+with about 5 cycles to spare. A longer one makes the
 next symbol overrun (it is dropped and counted), and the symbol in detection is never
 affected. Back-pressure spread over the symbol adds up in the same way.
 
@@ -346,8 +352,9 @@ pclk   pclk   25 ns (40 MHz)    50 ns       the APB side of the bridge and its s
 The two clocks are asynchronous. The only crossings are the bridge's request and
 acknowledge (``nsd_sync``, two flops each, four-phase), the held address, write data,
 read data and error flag (qualified by them, without reset), the core-reset status
-into pclk (``u_core_alive``, an ``nsd_reset_sync`` on pclk whose input is the core's
-synchronized reset), and the two resets. The constraints bound every crossing path with
+into pclk (``u_core_alive``, an ``nsd_sync`` on pclk that samples the core's
+synchronized reset as data, so the APB side sees its fall and its rise two pclk edges
+later), and the two resets. The constraints bound every crossing path with
 ``set_max_delay -ignore_clock_latency`` and drop its hold check, each with its reason in
 ``constraints/mersey_nsd.sdc``.
 
