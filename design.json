@@ -69,7 +69,8 @@
       "+test=apb_reset",
       "+test=reset_cross",
       "+test=apb",
-      "+test=spacing"
+      "+test=spacing",
+      "+test=masked_start"
     ]
   },
   "spec": "doc/plan.rst",

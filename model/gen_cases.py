@@ -641,7 +641,9 @@ class Device:
             return "ok"
         span = detection.writeback(index)
         if span is None:
-            return "ok" if time > detection.t511 + DECISION_SPAN else "ambiguous"
+            # No active carrier up to index in the symbol in detection, so none is ever
+            # written back, and the carrier may be taken at once, even before the decision.
+            return "ok"
         if time < span[0]:
             return "overrun"
         if time > span[1]:
@@ -1625,8 +1627,41 @@ def build_spacing():
     return run
 
 
+def build_masked_start():
+    """Symbols whose carrier 0 comes 1 to 8 cycles after the previous carrier 511, with the
+    lowest carriers masked, so that no carrier up to it is ever written back."""
+    run = Run("masked_start", 12)
+    source = run.source
+    channel = source.channel()
+    run.pclk_phase_ns = 4.4
+    cycle = start_up(run, channel)
+    # every delay from 1 to 8, and 1 and 8 on each mask
+    pairs = {1: (1, 4, 7, 8), 37: (1, 2, 5, 8), 300: (1, 3, 6, 8)}
+    for pair, (first, delay) in enumerate((first, delay) for first in pairs for delay in pairs[first]):
+        active = list(range(first, CARRIERS))
+        if delay == 1:
+            cycle = run.writes(cycle, list(zip(MASKS, mask_words(active))) + [(CTRL, 1)]) + 20
+        # symbol n on consecutive cycles, then symbol n+1 from carrier 0 at delay cycles after
+        # its carrier 511: the carriers below the first active one at once, one a cycle, and
+        # every other carrier k after the latest write-back of the active carriers up to k
+        bands = [None, (first, min(CARRIERS - 1, first + 150))]
+        last = run.symbol(even_times(cycle, 1), source.symbol(channel, bands[pair % 2]))
+        times = [last + delay]
+        for index in range(1, CARRIERS):
+            time = times[-1] + 1
+            if index >= first:
+                time = max(time, last + 6 * (index - first) + WRITEBACK_MAX + 1)
+            times.append(time)
+        last = run.symbol(times, source.symbol(channel, bands[1 - pair % 2]))
+        run.reads(last + 20, [OVERRUNS, SYMBOLS, FRAME_ERRORS])
+        cycle = last + 6 * (len(active) - 1) + WRITEBACK_MAX + 40
+    final_reads(run, cycle)
+    return run
+
+
 BUILDERS = [build_workload, build_stall, build_burst, build_channel, build_settings, build_init,
-            build_core_reset, build_apb_reset, build_reset_cross, build_apb, build_spacing]
+            build_core_reset, build_apb_reset, build_reset_cross, build_apb, build_spacing,
+            build_masked_start]
 
 
 def build_bad_llr():

@@ -1,5 +1,5 @@
 #!/bin/bash
-# The bench's eleven runs with the whitening pool at 13 and 14 multipliers (12 is the
+# The bench runs of design.json with the whitening pool at 13 and 14 multipliers (12 is the
 # design's own value, run by sign-off). Usage: scripts/bench_multipliers.sh [13 14]
 set -u
 cd "$(dirname "$0")/.."

@@ -9,7 +9,7 @@ module mersey_nsd_tb;
   localparam int APB_CYCLES_MAX = 6;
   localparam int FFT_DEPTH = 16384;
   localparam int CHAN_DEPTH = 4096;
-  localparam int LLR_DEPTH = 8192;
+  localparam int LLR_DEPTH = 16384;
   localparam int APB_DEPTH = 1024;
   localparam int PULSE_DEPTH = 64;
   localparam int STALL_DEPTH = 16;
