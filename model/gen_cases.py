@@ -352,7 +352,7 @@ def settings_from(registers):
 class Access:
     def __init__(self, cycle, write, address, data=0, span=APB_SPAN, follow=False, allowed=None,
                  inject=0, inject_cycle=0, inject_ns=10, length_ns=100.0, stretch_ns=0,
-                 race=False, at=None, after=None):
+                 race=False, at=None, after=None, setup_delay=0, exact=False):
         self.cycle = cycle
         self.write = write
         self.address = address
@@ -369,6 +369,8 @@ class Access:
         self.race = race
         self.at = cycle if at is None else at
         self.after = after
+        self.setup_delay = setup_delay
+        self.exact = exact
         self.compare = CMP_NONE
         self.values = (0, 0)
         self.mask = 0
@@ -876,6 +878,9 @@ class Device:
         address = access.address
         start, end = access.window
         if access.inject & CORE:
+            if access.exact:
+                self.exact_core_reset(access)
+                return
             access.allowed = RESP_OKAY | RESP_ERROR | (RESP_ABANDON if access.inject & PRESET else 0)
             return
         if access.explicit:
@@ -913,6 +918,25 @@ class Device:
             value = frozenset((previous, value))
         self.registers[address] = value
         self.change(address, start, end, value)
+
+    @staticmethod
+    def exact_core_reset(access):
+        """An access whose setup cycle meets a rising pclk edge near an injected rst_n fall.
+
+        rst_n falls inject_ns after the injector's edge P(c) and the setup cycle starts at
+        P(d), so at the (d - c)th rising edge after the fall (an edge before it when d - c is
+        0 or less). The APB side sees the core in reset from the second edge after the fall,
+        an access in progress then ends at the third, and one whose setup cycle starts at the
+        second is refused and ends at the third too. Its acknowledge cannot have been seen by
+        the second edge, P(c + 2), as that would bring pready by then, and with no reset an
+        access takes 6 pclk cycles or 7, with pready from P(d + 5) at the earliest. So it ends
+        with PSLVERR, and pready rises at the third edge.
+        """
+        first = access.setup_delay - access.inject_cycle
+        if not (access.inject == CORE and access.stretch_ns == 0 and -2 <= first <= 2
+                and 3 <= access.inject_ns <= 22):
+            raise Ambiguous(f"access at {access.cycle}: its end is not fixed by the rst_n fall")
+        access.allowed = RESP_ERROR
 
     def write_ctrl(self, access, maybe):
         start, end = access.window
@@ -1071,9 +1095,11 @@ def write_run(run, device, folder):
                                  "reset length"))
         for access in accesses:
             check = access.timed
+            assert 0 <= access.setup_delay <= 3 and 0 <= int(access.inject_ns) < 128
             control = (int(access.write) | (int(access.follow) << 1) | (access.allowed << 2)
                        | (access.compare << 5) | (access.inject << 7) | (access.inject_cycle << 9)
-                       | (int(check) << 13) | (int(access.inject_ns) << 16) | (int(access.stretch_ns) << 24))
+                       | (int(check) << 13) | (access.setup_delay << 14) | (int(access.inject_ns) << 16)
+                       | (int(access.exact) << 23) | (int(access.stretch_ns) << 24))
             deadline = access.end + int(math.ceil(access.stretch_ns / PERIOD_NS)) if check else 0
             handle.write(f"{access.cycle:08x}{deadline:08x}{control:08x}{access.address:08x}"
                          f"{access.data:08x}{access.values[0]:08x}{access.values[1]:08x}{access.mask:08x}"
@@ -1461,6 +1487,26 @@ def build_core_reset():
         last = run.symbol(even_times(max(cycle, high + SWEEP) + 30, 1), source.symbol(third, band))
         cycle = run.reads(last + 20, [SYMBOLS, IMPULSES, STATUS])
         cycle = max(cycle, last + 6 * len(sparse) + 260)
+
+    # rst_n falls between two pclk edges during the first three pclk cycles of a read and of
+    # a write, or one or two edges before its setup cycle: PSLVERR, with pready low until the
+    # third rising pclk edge after the fall and high from it. Each register was written
+    # first, and the next access, in the first pclk cycle that the APB side sees the core
+    # running, reads its reset value. Each reset waits for the sweep of the one before.
+    rng = run.rng
+    cycle += 40
+    reads = [IMP_THRESH, SYMBOLS, STATUS, MASK0 + 12, LLR_SCALE]
+    writes = [IMP_COUNT, LLR_SCALE, FORGET, MASK0 + 40, IMP_THRESH]
+    for write, addresses in ((False, reads), (True, writes)):
+        for address, (inject_cycle, setup_delay) in zip(addresses, ((2, 0), (1, 0), (0, 0), (0, 1), (0, 2))):
+            if address in WRITABLE:
+                cycle = run.write(cycle, address, rng.getrandbits(32)).end
+            access = run.access(cycle, write, address, rng.getrandbits(32), inject=CORE,
+                                inject_cycle=inject_cycle, inject_ns=rng.randint(3, 22),
+                                setup_delay=setup_delay, exact=True, span=30)
+            run.read(cycle + 4, address if address in WRITABLE else IMP_THRESH, follow=True, after=access,
+                     span=18)
+            cycle = run.reads(cycle + SWEEP + 60, [STATUS, CTRL])
     final_reads(run, cycle + 40)
     return run
 

@@ -296,10 +296,13 @@ module mersey_nsd_tb;
   bit apb_done = 1'b0;
   int apb_cycles_min = 1000, apb_cycles_max = 0;
   bit injector_done = 1'b1;
+  // rising pclk edges that the access has seen since its injected rst_n fell, -1 before
+  int fall_edges = -1;
 
   task automatic inject(int kind, int pclk_cycles, real offset_ns, real length_ns);
     repeat (pclk_cycles) @(posedge pclk);
     #(offset_ns);
+    if (kind[1]) fall_edges = 0;
     reset_pulse(kind, length_ns);
     injector_done = 1'b1;
   endtask
@@ -311,8 +314,8 @@ module mersey_nsd_tb;
   task automatic access(int number);
     logic [287:0] record;
     logic [31:0] control, address, data, first, second, mask, read_data;
-    int start, deadline, allowed, compare, kind, pclk_cycles, outcome, length;
-    bit write, follow, timed, core_waking;
+    int start, deadline, allowed, compare, kind, pclk_cycles, outcome, length, setup_delay;
+    bit write, follow, timed, core_waking, exact;
     real offset_ns, stretch_ns, reset_ns;
     string what;
 
@@ -333,7 +336,9 @@ module mersey_nsd_tb;
     kind = control[8:7];
     pclk_cycles = control[12:9];
     timed = control[13];
-    offset_ns = control[23:16];
+    setup_delay = control[15:14];
+    offset_ns = control[22:16];
+    exact = control[23];
     stretch_ns = control[31:24];
     what = $sformatf("access %0d (%s %03h)", number, write ? "write" : "read", address[11:0]);
 
@@ -345,11 +350,17 @@ module mersey_nsd_tb;
     if (stretch_ns > 0.0) pclk_stretch_ns = stretch_ns;
     @(posedge pclk);
     apb_abandon = 1'b0;
+    fall_edges = -1;
     if (kind != 0) begin
       injector_done = 1'b0;
       fork
         inject(kind, pclk_cycles, offset_ns, reset_ns);
       join_none
+    end
+    // the setup cycle may start a few pclk cycles after the injector
+    repeat (setup_delay) begin
+      @(posedge pclk);
+      if (fall_edges >= 0) fall_edges++;
     end
     #(DRIVE_NS);
     if (!apb_abandon) begin
@@ -364,6 +375,12 @@ module mersey_nsd_tb;
     outcome = 0;
     while (outcome == 0) begin
       @(posedge pclk);
+      if (fall_edges >= 0) fall_edges++;
+      // From the injected rst_n fall, pready must stay low up to the third rising pclk edge
+      // and be high from it, so the access ends at the fourth.
+      if (exact && fall_edges >= 1 && fall_edges <= 3 && pready !== 1'b0)
+        fail($sformatf("%s: pready %0d before rising pclk edge %0d after rst_n fell, expected low until edge 3",
+                       what, pready, fall_edges));
       if (apb_abandon) outcome = ABANDON;
       else if (penable && pready) begin
         outcome = pslverr ? ERROR : OKAY;
@@ -377,6 +394,9 @@ module mersey_nsd_tb;
     end
     if (deadline != 0 && cycle > deadline)
       fail($sformatf("%s ended at cycle %0d, after cycle %0d", what, cycle, deadline));
+    if (exact && fall_edges != 4)
+      fail($sformatf("%s ended %s at rising pclk edge %0d after rst_n fell, expected edge 4 (pready from edge 3)",
+                     what, outcome_name(outcome), fall_edges));
     #(DRIVE_NS);
     psel = 1'b0;
     penable = 1'b0;
