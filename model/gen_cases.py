@@ -1681,8 +1681,9 @@ def build_masked_start():
     channel = source.channel()
     run.pclk_phase_ns = 4.4
     cycle = start_up(run, channel)
-    # every delay from 1 to 8, and 1 and 8 on each mask
-    pairs = {1: (1, 4, 7, 8), 37: (1, 2, 5, 8), 300: (1, 3, 6, 8)}
+    # every delay from 1 to 8, and 1 and 8 on each mask; with F 510 and 511 the first active
+    # carrier is in the buffer stage or the port register when the symbol ends
+    pairs = {1: (1, 4, 7, 8), 37: (1, 2, 5, 8), 300: (1, 3, 6, 8), 510: (1, 8), 511: (1, 8)}
     for pair, (first, delay) in enumerate((first, delay) for first in pairs for delay in pairs[first]):
         active = list(range(first, CARRIERS))
         if delay == 1:

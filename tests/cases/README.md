@@ -18,7 +18,7 @@ The received symbols follow y = 4 H x + n on a 2x2 channel, with a noise floor t
 | apb_reset | `+test=apb_reset` | presetn alone for 100 ns with no access and in each of the first seven pclk cycles of a write and of a read, with traffic running undisturbed and an access in the first pclk cycle after presetn rises. |
 | reset_cross | `+test=reset_cross` | presetn, rst_n and both together, each in every pclk cycle of a write and of a read, with random register contents and a randomly shifted pclk phase. Afterwards the register holds a value the rules allow, and the next accesses return their own data. |
 | apb | `+test=apb` | Reset values, every writable bit, read-only STATUS, unmapped and misaligned addresses, APPLY and INIT in CTRL, saturation of all four counters, and a write of FRAME_ERRORS against a framing error in every cycle. |
-| masked_start | `+test=masked_start` | Carriers 0 to F-1 masked (F = 1, 37, 300), a symbol on consecutive cycles, and the next one's carrier 0 1 to 8 cycles after its carrier 511, with carriers below F at once and every other carrier k after the latest write-back of the active carriers up to k. Every carrier 0 is taken: no OVERRUNS, and each symbol decided. |
+| masked_start | `+test=masked_start` | Carriers 0 to F-1 masked (F = 1, 37, 300, 510, 511), a symbol on consecutive cycles, and the next one's carrier 0 1 to 8 cycles after its carrier 511, with carriers below F at once and every other carrier k after the latest write-back of the active carriers up to k. Every carrier 0 is taken: no OVERRUNS, and each symbol decided. |
 | spacing | `+test=spacing` | Carriers 6 and 6.4 cycles apart, single carriers at random gaps of 1 to 40 cycles, 40 cycles apart, and a lone carrier 511 after a pause of 1000 cycles, whose decision and LLR words must not wait for the next symbol. |
 | bad_llr | `+test=bad_llr` | Not a bench run. It is the apb run with one bit of its only expected LLR word flipped, and the bench must end with BENCH FAIL on it. |
 
