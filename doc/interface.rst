@@ -346,8 +346,8 @@ while it sees the core in reset ends with PSLVERR after 2 cycles and has no effe
 An access still in progress at the edge from which the APB side sees the core in
 reset ends at the next edge, so pready is high from the third rising pclk edge after
 rst_n falls at the latest (the fourth when the fall meets an edge). It ends OKAY if the
-APB side has seen its acknowledge by the first of those edges, and a read then returns
-the data read before the reset. Otherwise it ends with PSLVERR. Either way every
+APB side has seen its acknowledge by the edge from which it sees the core in reset, and
+a read then returns the data read before the reset. Otherwise it ends with PSLVERR. Either way every
 register then has its reset value.
 
 While only presetn is low, the core keeps running with its register values and its

@@ -994,8 +994,8 @@ Verification
 The testbench ``tb/mersey_nsd_tb.sv`` was written from the interface and the model, by
 an engineer who did not write the RTL. It replays the stimulus of each run from
 ``tests/cases/`` (written by ``model/gen_cases.py`` with the model) and checks every LLR
-word, impulse_flag, the counters, STATUS and every APB response. Its eleven runs take
-about 3 s in Verilator, and ``tests/cases/README.md`` lists what each covers. The same
+word, impulse_flag, the counters, STATUS and every APB response. Its twelve runs take
+about 10 s in Verilator, and ``tests/cases/README.md`` lists what each covers. The same
 runs pass with 13 and 14 pool multipliers (``scripts/bench_multipliers.sh``).
 
 Sign-off's coverage and mutant checks pass: 99.6% of lines and 99.0% of branches, and
