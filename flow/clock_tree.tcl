@@ -220,8 +220,22 @@ proc clear_path {from to} {
 # clock_stub_wire_ff, the capacitance per um of the parasitics that the stage times
 # with. A point counts as reached only from a pin with an L to it clear of the macros.
 # Counted straight, rows behind a macro won on two trunks of the 1.1 placement, and their
-# wires were routed over the macro, through its met3 obstruction and rings. Returns the
-# length added, um.
+# wires were routed over the macro, through its met3 obstruction and rings. A point must
+# also keep clock_stub_clearance off every macro and the notch. In run R40 a balance
+# round put two stubs in the first row under u_bgcov0's south edge, beside the trunks'
+# keep-out band, and the router took that trunk over the macro on met4 (16 shorts after
+# 20 rounds). Returns the length added, um.
+set clock_stub_clearance 10.0
+
+proc near_obstacle {point margin} {
+  lassign $point x y
+  foreach box $::clock_tree_obstacles {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} { return 1 }
+  }
+  return 0
+}
+
 proc add_stub {net fF} {
   set length [expr {$fF / $::clock_stub_wire_ff}]
   if {$length < 5} { return 0.0 }
@@ -232,6 +246,7 @@ proc add_stub {net fF} {
   set best_gap 1e12
   foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
     set point [legal_point [expr {[lindex $start 0] + $dx * $length}] [expr {[lindex $start 1] + $dy * $length}]]
+    if {[near_obstacle $point $::clock_stub_clearance]} continue
     set reaches {}
     foreach pin $pins {
       if {[clear_path $pin $point]} { lappend reaches [distance $pin $point] }
