@@ -193,66 +193,48 @@ proc clock_driver {cell name loads} {
   return $inst
 }
 
-# True when one of the two L shapes between the points keeps off every macro and the
-# notch. The boxes are taken 2 um in, so that a macro clock pin on the edge still counts.
-proc clear_path {from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
-    set clear 1
-    foreach {a b} [list $from $corner $corner $to] {
-      foreach box $::clock_tree_obstacles {
-        lassign $box mx0 my0 mx1 my1
-        if {max([lindex $a 0], [lindex $b 0]) > $mx0 + 2 && min([lindex $a 0], [lindex $b 0]) < $mx1 - 2 &&
-            max([lindex $a 1], [lindex $b 1]) > $my0 + 2 && min([lindex $a 1], [lindex $b 1]) < $my1 - 2} { set clear 0 }
-      }
-    }
-    if {$clear} { return 1 }
-  }
-  return 0
-}
-
 # Wire up to a class
 # A net short of its class gets a diode_2 placed so far from the net's nearest pin that
 # the route to it adds the missing load. The diode only gives the router a pin to reach;
 # its own 1 fF is part of the load. Of the four directions from the driver, the one whose
 # legal point comes closest to the wanted length is taken. The length is counted at
 # clock_stub_wire_ff, the capacitance per um of the parasitics that the stage times
-# with. A point counts as reached only from a pin with an L to it clear of the macros.
-# Counted straight, rows behind a macro won on two trunks of the 1.1 placement, and their
-# wires were routed over the macro, through its met3 obstruction and rings. A point must
-# also keep clock_stub_clearance off every macro and the notch. In run R40 a balance
-# round put two stubs in the first row under u_bgcov0's south edge, beside the trunks'
-# keep-out band, and the router took that trunk over the macro on met4 (16 shorts after
-# 20 rounds). Returns the length added, um.
-set clock_stub_clearance 10.0
+# with. The global router joins a stub to the nearest point of its net and does not see
+# the macros' met3 and met4 as full, so the box between a candidate point and the net's
+# nearest cell pin, widened by clock_stub_clearance, must stay clear of every macro and the
+# notch. In run R40 two balance rounds broke that rule (stubs in the first row under a
+# macro's edge, and stubs on a macro's far side reached only round its corner), and the
+# router took three trunks over the macros (16 and 58 shorts after 20 rounds). Returns
+# the length added, um.
+set clock_stub_clearance 5.0
 
-proc near_obstacle {point margin} {
-  lassign $point x y
+proc box_clear {from to margin} {
+  set x0 [expr {min([lindex $from 0], [lindex $to 0]) - $margin}]
+  set x1 [expr {max([lindex $from 0], [lindex $to 0]) + $margin}]
+  set y0 [expr {min([lindex $from 1], [lindex $to 1]) - $margin}]
+  set y1 [expr {max([lindex $from 1], [lindex $to 1]) + $margin}]
   foreach box $::clock_tree_obstacles {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} { return 1 }
+    lassign $box mx0 my0 mx1 my1
+    if {$x1 > $mx0 && $x0 < $mx1 && $y1 > $my0 && $y0 < $my1} { return 0 }
   }
-  return 0
+  return 1
 }
 
 proc add_stub {net fF} {
   set length [expr {$fF / $::clock_stub_wire_ff}]
   if {$length < 5} { return 0.0 }
   set pins {}
-  foreach iterm [$net getITerms] { lappend pins [pin_center $iterm] }
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} { lappend pins [pin_center $iterm] }
+  }
   set start [instance_center [[$net getFirstOutput] getInst]]
   set best {}
   set best_gap 1e12
   foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
     set point [legal_point [expr {[lindex $start 0] + $dx * $length}] [expr {[lindex $start 1] + $dy * $length}]]
-    if {[near_obstacle $point $::clock_stub_clearance]} continue
-    set reaches {}
-    foreach pin $pins {
-      if {[clear_path $pin $point]} { lappend reaches [distance $pin $point] }
-    }
-    if {![llength $reaches]} continue
-    set reach [tcl::mathfunc::min {*}$reaches]
+    set nearest [lindex [lsort -real -index 0 [lmap pin $pins { list [distance $pin $point] $pin }]] 0]
+    lassign $nearest reach pin
+    if {![box_clear $pin $point $::clock_stub_clearance]} continue
     if {abs($reach - $length) < $best_gap} {
       set best_gap [expr {abs($reach - $length)}]
       set best [list $point $reach]
