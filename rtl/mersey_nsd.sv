@@ -90,11 +90,16 @@ module mersey_nsd (
 
   // The core-reset status reaches the APB side through one two-flop synchronizer on
   // pclk, for its fall as well as its rise. It has no reset of its own, so that presetn
-  // does not hide a core that is running.
+  // does not hide a core that is running. In scan test the reset bypass would feed it
+  // from the rst_n pin, which has no input delay, so test_mode holds its input high.
+  logic core_alive_input;
+
+  assign core_alive_input = core_rst_n | test_mode;
+
   nsd_sync u_core_alive (
     .clk   (pclk),
     .rst_n (1'b1),
-    .d     (core_rst_n),
+    .d     (core_alive_input),
     .q     (core_alive_pclk)
   );
 
