@@ -354,7 +354,8 @@ acknowledge (``nsd_sync``, two flops each, four-phase), the held address, write 
 read data and error flag (qualified by them, without reset), the core-reset status
 into pclk (``u_core_alive``, an ``nsd_sync`` on pclk that samples the core's
 synchronized reset as data, so the APB side sees its fall and its rise two pclk edges
-later), and the two resets. The constraints bound every crossing path with
+later; test_mode holds its input high, since in scan test the bypass would feed it from
+the rst_n pin), and the two resets. The constraints bound every crossing path with
 ``set_max_delay -ignore_clock_latency`` and drop its hold check, each with its reason in
 ``constraints/mersey_nsd.sdc``.
 
