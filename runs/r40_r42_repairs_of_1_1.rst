@@ -1,5 +1,5 @@
-R40 and R41: the repairs of release 1.1 laid out again
-======================================================
+R40 to R42: the repairs of release 1.1 laid out again
+=====================================================
 
 The RTL of commit 253ee47 mends two bugs of release 1.1. The write-back pointer no
 longer claims carrier 0 of a just-completed symbol whose lowest carriers are masked,
@@ -54,3 +54,27 @@ stub only where the box from its net's nearest standard-cell pin, widened by 5 u
 clear of every macro and the notch. The same rule applies at the clock tree stage, where
 it also changed the tree's balance: the leaf inputs ended 0.107 ns apart there, against
 0.244 ns with the old test.
+
+R41 stopped by hand
+-------------------
+
+R41 passed the trunk stage: 0 violations in both balance rounds, 25 trunk diodes, 4
+polygons under the minimum area patched, and the leaf inputs 0.232 ns apart on the
+nominal and 0.240 ns on the maximum extraction (R39: 0.169 and 0.180 ns), inside the
+stage's 0.28 ns. Its first global route had no overflow, with setup at -2.058 ns, and
+-0.067 ns after the stage's repair. R41 was stopped during detailed routing (20:47 UTC),
+because a CI dry run of commit d0299b9 had failed the flow's constraint check in shift
+mode: ``Warning: There is 1 unconstrained endpoint. u_core_alive.first_stage$_DFF_P_/D``.
+In scan test the reset bypass feeds core_rst_n from the rst_n pin, which has no input
+delay, and the mended synchronizer's data input had become an endpoint of that path.
+Commit 61370d8 holds that input high with test_mode. On its floorplan netlist the
+check's search finds no unconstrained endpoint at u_core_alive's data input (the scan
+inputs are not yet stitched there), sign-off's crossings check passes (9 of 9, one
+crossing under the synchroniser entry of u_core_reset.second_stage) and ``make
+reset-crossing`` passes.
+
+R42
+---
+
+R42 is ``make signoff`` in a new clean clone of commit 61370d8, with an empty build
+folder and an empty home folder, at the same thread counts, from 20:48 UTC.
