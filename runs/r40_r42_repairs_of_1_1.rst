@@ -78,3 +78,11 @@ R42
 
 R42 is ``make signoff`` in a new clean clone of commit 61370d8, with an empty build
 folder and an empty home folder, at the same thread counts, from 20:48 UTC.
+R42 reached GDS at 00:19 UTC. Sign-off (signoff 1.6d): **SIGNOFF FAIL**, 23 passed;
+failed electrical (slew at ss in func and shift, 4 pins over 0.75 ns, worst
+ANTENNA_5992/DIODE and ANTENNA_5993/DIODE at 0.7656 ns) and goals; open grid, macros,
+ir and lvs (the 'tool:' rows). Setup +0.089 ns, hold +0.065 ns, 87,043 synthesized
+cells, 946,880 um2 of cell area, 187.53 mW on the workload (75.583 mW standard cells).
+gatesim 24 of 24, crossings 9 of 9, drc 3 of 3, routing 6 of 6. The own checks had not
+all been read when the session ended; reset-crossing passed. No ECO for the slew pins
+was made, so R42 is no release.

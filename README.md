@@ -40,7 +40,7 @@ rtl pass, and so do the project's own checks and the hand-off read-back. Release
 | Global routing overflow | none before detailed routing | none at the first route; one gcell over by 1 after the repairs' incremental routes, which detailed routing cleared | none |
 | Detailed routing | no violation | sign-off's routing check and the DRC deck pass; LVS finds no short | pass |
 | Antennas | no net over the kit's ratios | no net over | none over |
-| Static IR drop | 3% per rail | own analysis, chip's met5 at the platform's pitch, SRAMs fed by the chip: 0.027% on VDD, 0.038% on VSS; sign-off's check is a 'tool:' row | 0.027%, 0.032% |
+| Static IR drop | 3% per rail, of which the block's share is 1% | own analysis, chip's met5 at the platform's pitch, SRAMs fed by the chip: 0.027% on VDD, 0.038% on VSS; sign-off's check is a 'tool:' row | 0.027%, 0.032% |
 | Power | -- | 188.5 mW on the workload: 111.9 mW the macros' (macro_power_mw), 76.53 mW the standard cells' (goal 76.5: missed by 0.03 mW), 19.67 mW the clock network's (clock_power_mw) | 202.0 mW: 111.9, 90.0, 32.6 mW |
 | Manufacturability rules | zero exceptions on the routed database | 0 exceptions: 530 clock trunks on met3 and met4 outside their via stacks (2,937 trunk pins), padding of 15,876 cells, 821 reserved met4 tracks (`make manufacturability`) | 0 exceptions: 759 trunks, 15,407 cells, 821 tracks |
 | Scan chains | eight, shift through every chain | all eight (1401, 1401, 1402, 1401, 1402, 1401, 1402 and 86 flops) pass in Verilator and Icarus on the routed netlist (`make scan-shift`) | pass (1401 and 1402, 86) |
@@ -57,7 +57,7 @@ These are the rows of `signoff/pending`, with the reason that each is open.
 | --- | --- | --- |
 | grid connected/VDD, VSS | 45 pins and shapes cut off per net | tool: the SRAM rings are reached only from the chip's met5 and are published as block pins, and the check judges the block alone; `scripts/ring_bars.py` lists the 36 bars for the chip (`doc/ring_bars.rst`) |
 | macros supply | 18 faults, one per ring and net | tool: as grid, each ring reaches the grid only through the chip's met5 |
-| ir drop | no figure: VDD and VSS are in 10 pieces | tool: the drop is computed only on a supply in one piece; `make ir-drop` stands in (0.027% and 0.038% against 3%) |
+| ir drop | no figure: VDD and VSS are in 10 pieces | tool: the drop is computed only on a supply in one piece; `make ir-drop` stands in (0.027% and 0.038% against the block's 1% of the rail's 3%) |
 | lvs opens | VDD and VSS each in 10 pieces | tool: as grid, until the chip's met5 joins the rings |
 | goals placed_cells | 108,479 against 102,000 | goal of release 1.1 missed after three attempts (runs R30, R34) |
 | goals cell_area_um2 | 950,245 um2 against 890,000 | goal of release 1.1 missed after three attempts (runs R30, R34) |
@@ -200,14 +200,14 @@ Verilator, KLayout, Icarus Verilog, Python 3 and the sky130A kit in `$PDK_ROOT`
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command (47 minutes from a clean clone of commit f281394 here, with an empty home folder, beside other runs, most of it in placement; 11 passed, 0 failed): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the routing-DEF, trunk-geometry and clock-leaf-offset cases; the flow through placement; sign-off's early run on the placed database; the floorplan and scan check, and the floorplan and constraint checks on their bad inputs (a turned and a moved macro among them) |
+| `bash .ci/run` | the test command (75 minutes from a clean clone of commit 61370d8 here, with an empty home folder, beside run R42; 12 passed, 0 failed): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the routing-DEF, trunk-geometry and clock-leaf-offset cases; the flow through placement; the reset crossing check and its bad input on the placed database; sign-off's early run on the placed database; the floorplan and scan check, and the floorplan and constraint checks on their bad inputs (a turned and a moved macro among them) |
 | `make signoff` | the whole flow from the committed files to GDS, `signoff run` with `--record`, then the project's own checks below; outside CI |
 | `make synth floorplan pdn place cts clock-route grt route eco final gds spef` | the flow, stage by stage, into `build/flow/` (`eco` runs the three repair ECO rounds and the split round; `ROUTE_END_ITER=` bounds the detailed router's rounds) |
 | `make handoff`, `make handoff-check`, `make handoff-cases` | the hand-off views and their read-back; each read-back check on its bad input |
 | `make handoff-compare`, `make handoff-reference` | the geometry of the hand-off views against release 1.0's reference table; that table written from a release's database (`RELEASE_DB=`, `RELEASE_RUN=`, `RELEASE_COMMIT=`) |
 | `make handoff-insertion`, `make insertion-reference` | the Liberty models' clock insertion delays beside release 1.0's (`scripts/reference/insertion_1.0.tsv`); that table written from `build/handoff/` |
 | `make unit-report` | cells, area and power by unit and by kind, from a final database and sign-off's power (`UNIT_DB=`, `UNIT_POWER=`) |
-| `make manufacturability clock-skew clock-slew clock-leaf-spread clock-power utilization ir-drop` | the project's layout checks on `build/flow/6_final.odb` (`CHECK_DB=` for another, `CHECK_SPEF=` for extracted wires) |
+| `make manufacturability clock-skew clock-slew clock-leaf-spread clock-power utilization ir-drop reset-crossing` | the project's layout checks on `build/flow/6_final.odb` (`CHECK_DB=` for another, `CHECK_SPEF=` for extracted wires) |
 | `make clock-leaf-offsets` | the trunk stage's coupling offsets per clock leaf, written to `flow/clock_leaf_offsets.tsv` from a run's trunk-stage and routed databases (`OFFSETS_RUN=` names the run) |
 | `make picture`, `make routed-picture` | the placed picture (`PICTURE_STAGE=`), and met1 to met4 of the GDS |
 | `make scan-shift latency four-state` | the scan shift through every chain, the decision latency over the slot phases, the four-state run |
