@@ -799,7 +799,7 @@ its met4 ratio from 10,661 to 11,174 against a limit raised to 10,798, so the ro
 puts three.
 
 The split round repairs no timing, so setup stands where the third round's routing left
-it. In release 1.1's first full run (R37) that was -0.020 ns on one endpoint, so a last
+it. In release 1.1's first full run (R37) that was -0.020 ns on one endpoint, so a
 round in size mode (5_8, ``flow/eco_size.tcl``) resizes cells on the failing paths
 and puts in no buffer of its own. Sizing as a session's first repair crashed OpenROAD
 (``grt::GlobalRouter::addDirtyNet``), so the round runs ``repair_design`` first; in
@@ -813,6 +813,14 @@ the three fanout violations and took setup from -0.014 to +0.063 ns as before. T
 found nothing to repair, and the first sizing move crashed as before, with 15
 endpoints at up to -0.298 ns. In release 1.1's run R39 the round had no setup
 violation to repair. The crash is open.
+
+The size round's ``repair_design`` puts in buffers that no split round has read. In
+run R42 it put fanout2 (a buf_8) 460 um from its driver, eco_repeater_5_5_20183; the
+new net's route took 0.254 pF, and its far end reached 0.766 ns at ss on the kit's
+max extraction, as in sign-off, whose electrical check failed at 0.75 ns on that net
+alone. So a last round (5_9) in split mode reads the size round's routing with the
+same 0.675 ns threshold. On R42's size-round database it finds that net and one other
+(_111880_/Y, 0.690 ns).
 
 The first round's antenna repair put its buf_8 beside every input over the ratio on a
 net with diodes, leaf clock nets included: in R37 three stood between a leaf buffer

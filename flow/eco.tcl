@@ -8,7 +8,7 @@
 source flow/setup.tcl
 source flow/padding.tcl
 source flow/antenna_report.tcl
-# ECO_INPUT names the round's input database and ECO_STEP its files (5_4 to 5_8).
+# ECO_INPUT names the round's input database and ECO_STEP its files (5_4 to 5_9).
 set input $::env(ECO_INPUT)
 set step $::env(ECO_STEP)
 read_db $build/$input.odb

@@ -1,7 +1,7 @@
 # Mersey-NSD metal fill and final views
 
 source flow/setup.tcl
-read_db $build/5_8_eco.odb
+read_db $build/5_9_eco.odb
 # The signal keep-outs beside the trunks (flow/trunk_spacing.tcl) go before the fill.
 source flow/trunk_spacing.tcl
 remove_trunk_keepouts $build/clock_trunk_keepouts.txt

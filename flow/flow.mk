@@ -52,7 +52,7 @@ cts: $(FLOW_BUILD)/5_cts.odb
 clock-route: $(FLOW_BUILD)/5_clock_route.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_8_eco.odb
+eco: $(FLOW_BUILD)/5_9_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 spef: $(FLOW_BUILD)/6_final.spef
 gds: $(FLOW_BUILD)/6_final.gds
@@ -128,12 +128,19 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_SCRIPTS) $(SRAM_FLO
 # load that routing gave them, so a second round (5_5) repairs on the routed wires again.
 # Each round's own routing puts a few nets over a limit that the round read clean before
 # it, so a third round (5_6) takes those (run R25: 66 slew pins to 38, 4 antenna nets
-# to 3). A last round (5_7) in split mode (flow/eco_split.tcl) repairs nothing: it puts
+# to 3). A fourth round (5_7) in split mode (flow/eco_split.tcl) repairs nothing: it puts
 # repeaters along the routed path of each net still near the slew limit and diodes
 # beside the inputs of each net still over the antenna ratio, so that its routing
 # touches only those nets. Since the split round repairs no timing, setup stands where
 # the third round's routing left it (run R37: -0.020 ns on one endpoint), so a round in
 # size mode (5_8, flow/eco_size.tcl) repairs setup and hold by sizing cells alone.
+# The size round's repair_design may put in buffers of its own, whose nets no split
+# round has read: in run R42 it put fanout2 (a buf_8) 460 um from its driver
+# (eco_repeater_5_5_20183), the new net's route took 0.254 pF, its far end reached
+# 0.766 ns at ss on the max extraction, and sign-off's electrical check failed at 0.75.
+# So a last round (5_9) in split mode reads the size round's routing with the same
+# 0.675 ns threshold; on R42's 5_8 database that finds this net and one other
+# (_111880_/Y, 0.690 ns).
 # $(call eco_round,input database,step,guides of the input,mode)
 RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 ECO_SCRIPTS = flow/eco.tcl flow/eco_repair.tcl flow/eco_split.tcl flow/eco_size.tcl flow/route_split.py flow/antenna_report.tcl \
@@ -153,8 +160,9 @@ $(eval $(call eco_round,5_4_eco,5_5,5_4_route.guide,repair))
 $(eval $(call eco_round,5_5_eco,5_6,5_5_route.guide,repair))
 $(eval $(call eco_round,5_6_eco,5_7,5_6_route.guide,split))
 $(eval $(call eco_round,5_7_eco,5_8,5_7_route.guide,size))
+$(eval $(call eco_round,5_8_eco,5_9,5_8_route.guide,split))
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_8_eco.odb flow/final.tcl flow/trunk_spacing.tcl $(FILL_RULES)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_9_eco.odb flow/final.tcl flow/trunk_spacing.tcl $(FILL_RULES)
 	$(STAGE) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb flow/extract.tcl
