@@ -68,6 +68,7 @@ PRODUCT_GAP = 446
 RESP_OKAY, RESP_ERROR, RESP_ABANDON = 1, 2, 4
 CMP_NONE, CMP_EQUAL, CMP_EITHER, CMP_RANGE = range(4)
 PRESET, CORE, BOTH = 1, 2, 3
+SCAN = 4
 MODE_EXACT, MODE_CHOOSE, MODE_FOLLOW = range(3)
 
 
@@ -568,8 +569,12 @@ class Device:
 
     # core reset and sweep
 
-    def core_reset(self, fall, rise, number, margin=EDGE):
-        """A core reset first seen low at edge fall and high at rise, known to within margin."""
+    def core_reset(self, fall, rise, number, margin=EDGE, bypass=False):
+        """A core reset first seen low at edge fall and high at rise, known to within margin.
+
+        With bypass (test_mode high) the core leaves reset with rst_n, up to SWEEP_START
+        edges before the synchronizer would release it, so the sweep may end that much earlier.
+        """
         lo, hi = fall - margin, fall + margin
         detection = self.detection
         if detection is not None and lo <= detection.end_hi:
@@ -592,7 +597,9 @@ class Device:
         self.apply_pending = False
         self.ingest_copy = Settings()
         self.channel_valid_from = hi + 1
-        self.start_sweep(lo, rise + SWEEP_START, RESET_VALUE[COV_INIT], (rise + SWEEP - 12, rise + SWEEP))
+        early = SWEEP_START if bypass else 0
+        self.start_sweep(lo, rise + SWEEP_START, RESET_VALUE[COV_INIT],
+                         (rise - early + SWEEP - 12, rise + SWEEP))
 
     def start_sweep(self, lo, hi, cov_init, end=None):
         if end is None:
@@ -1030,14 +1037,14 @@ def simulate(run):
     for pulse in run.pulses:
         pulse["edges"] = pulse_edges(pulse["cycle"], pulse["offset_ns"], pulse["length_ns"])
         if pulse["kind"] & CORE:
-            events.append((pulse["edges"][0], 0, "reset", pulse["edges"] + (0,)))
+            events.append((pulse["edges"][0], 0, "reset", pulse["edges"] + (0, bool(pulse["kind"] & SCAN))))
             run.reset_falls.append(pulse["edges"][0])
     for access in run.accesses:
         if access.inject & CORE:
             delay = (access.inject_cycle + 1) * PCLK_NS + access.inject_ns + access.stretch_ns
             low = access.cycle + int(delay // PERIOD_NS)
             access.edges = (low, low + int(math.ceil(access.length_ns / PERIOD_NS)) + 1)
-            events.append((low, 0, "reset", access.edges + (EDGE,)))
+            events.append((low, 0, "reset", access.edges + (EDGE, False)))
             run.reset_falls.append(low)
     for access in run.accesses:
         if access.after is not None and access.after.edges is not None:
@@ -1049,7 +1056,7 @@ def simulate(run):
     for _, _, kind, payload in events:
         if kind == "reset":
             device.resets += 1
-            device.core_reset(payload[0], payload[1], device.resets, payload[2])
+            device.core_reset(payload[0], payload[1], device.resets, payload[2], payload[3])
         elif kind == "access":
             device.on_access(payload)
         else:
@@ -1507,7 +1514,24 @@ def build_core_reset():
             run.read(cycle + 4, address if address in WRITABLE else IMP_THRESH, follow=True, after=access,
                      span=18)
             cycle = run.reads(cycle + SWEEP + 60, [STATUS, CTRL])
-    final_reads(run, cycle + 40)
+    cycle = final_reads(run, cycle + 40)
+
+    # rst_n in scan capture
+    # test_mode is high and scan_en low, so the clocks and clock gates run as in functional
+    # mode and the core reset follows rst_n without the synchronizer. The counters, COV_INIT,
+    # four settings and MASK7 first get values other than their reset values, and an apply
+    # is left pending. The bench checks the ports at once after the fall, and the reads after
+    # the release must see the reset values and the sweep.
+    held = []
+    for address in COUNTERS + [IMP_THRESH, IMP_COUNT, FORGET, COV_INIT, LLR_SCALE, MASK0 + 28]:
+        value = rng.getrandbits(32)
+        while (value & WRITABLE[address]) in (0, RESET_VALUE[address] & WRITABLE[address]):
+            value = rng.getrandbits(32)
+        held.append((address, value))
+    cycle = run.writes(cycle, held + [(CTRL, 1)])
+    cycle = run.reads(cycle, [STATUS, CTRL])
+    _, high = run.pulse(cycle + 20, CORE | SCAN, 3.0, 100.0)
+    final_reads(run, high + 24, [address for address, _ in held if address not in COUNTERS])
     return run
 
 

@@ -278,6 +278,28 @@ module mersey_nsd_tb;
     if (kind[1]) rst_n = 1'b1;
   endtask
 
+  // rst_n in scan capture
+  // With test_mode high and scan_en low the clocks and clock gates run as in functional
+  // mode, and the core reset follows rst_n with no synchronizer, so the core must be in
+  // reset before the next clk edge. test_mode falls three clk edges after the release, once
+  // the synchronizer has released too, so that functional mode starts with no reset pulse.
+  task automatic scan_reset(real offset_ns, real length_ns);
+    #(offset_ns - DRIVE_NS);
+    if (chan_ready !== 1'b1) fail("chan_ready low before the reset in scan capture, which would hide it");
+    test_mode = 1'b1;
+    #(DRIVE_NS);
+    rst_n = 1'b0;
+    #(DRIVE_NS);
+    if (chan_ready !== 1'b0 || llr_valid !== 1'b0 || impulse_flag !== 1'b0)
+      fail($sformatf("rst_n low in scan capture: chan_ready %0d, llr_valid %0d, impulse_flag %0d, expected low at once",
+                     chan_ready, llr_valid, impulse_flag));
+    #(length_ns - DRIVE_NS);
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+  endtask
+
   bit pulses_done = 1'b0;
 
   initial begin : pulses
@@ -286,8 +308,11 @@ module mersey_nsd_tb;
       logic [127:0] record;
       record = pulse_mem[index];
       wait (cycle >= int'(record[127:96]));
-      #(record[63:32] / 1000.0);
-      reset_pulse(record[95:64], record[31:0] / 1000.0);
+      if (record[66]) scan_reset(record[63:32] / 1000.0, record[31:0] / 1000.0);
+      else begin
+        #(record[63:32] / 1000.0);
+        reset_pulse(record[95:64], record[31:0] / 1000.0);
+      end
     end
     pulses_done = 1'b1;
   end
@@ -634,7 +659,8 @@ module mersey_nsd_tb;
       core_reset_seen();
     end
     if (rst_n && edge_number > 4) seen_high = 1'b1;
-    quiet = !rst_n || since_release < 2;
+    // in scan capture the core leaves reset with rst_n
+    quiet = !rst_n || (since_release < 2 && !test_mode);
     if (!rst_n) since_release <= 0;
     else if (since_release < 1000) since_release <= since_release + 1;
 

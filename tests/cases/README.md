@@ -14,13 +14,15 @@ The received symbols follow y = 4 H x + n on a 2x2 channel, with a noise floor t
 | channel | `+test=channel` | All 512 channel words rewritten during one symbol's detection with chan_valid random: far ahead of detection (the new word), around each carrier's detection (either word, with waits in the holding register) and behind it (the old word). Three more symbols follow the covariance of whichever word each carrier used. |
 | settings | `+test=settings` | Every setting rewritten at random times during traffic, with and without APPLY, including a full second set written after APPLY and before the next detection starts. Then, after a sweep, a symbol with FORGET 0x11 whose residuals leave neighbouring carriers with R11, d22 and the whitened column norm in different powers of four, and a symbol detected with that covariance (see below). |
 | init | `+test=init` | FFT carriers from the first cycle after reset and through the sweep, a symbol starting 520 cycles after the release, CTRL.INIT refused during ingest and detection (not even APPLY is taken), and two sweeps with new COV_INIT values, one written during the other sweep. The symbol after each sweep has 160 carriers at the edge of the impulse threshold, and IMP_COUNT is set to exactly its number of hits (an impulse) and then to one more (background), so a single miscounted carrier shows. The second one also has samples near full scale, and some channel words are at full scale. Then four symbols, each after its own sweep and with an apply just before its carrier 0, whose carrier 0 hits under the new threshold only, the old threshold only, the old mask only and the new mask only. IMP_COUNT is one more than the hits of the other carriers, so the decision shows which set carrier 0 was tested with. Last, two symbols for the saturation of the whitening and QR (see below). |
-| core_reset | `+test=core_reset` | rst_n alone for 100 ns during detection and during an access, an access in the first pclk cycle after the core is out of reset, reset values of every register, the channel rewritten after each reset, a long reset right after a carrier 511 with accesses that end with PSLVERR, and the following symbols against a fresh model. Then rst_n for 100 ns in each of the nine cycles from a carrier 511 to its decision, the first one in the cycle that would sample that carrier. Each reset is followed by reads of SYMBOLS, IMPULSES and STATUS, which must show no decision, and by a symbol on every eighth carrier. Last, rst_n between two pclk edges in each of the first three pclk cycles of a read and of a write, and one and two edges before the setup cycle of each: PSLVERR, with pready low until the third rising pclk edge after the fall and high from it. |
+| core_reset | `+test=core_reset` | rst_n alone for 100 ns during detection and during an access, an access in the first pclk cycle after the core is out of reset, reset values of every register, the channel rewritten after each reset, a long reset right after a carrier 511 with accesses that end with PSLVERR, and the following symbols against a fresh model. Then rst_n for 100 ns in each of the nine cycles from a carrier 511 to its decision, the first one in the cycle that would sample that carrier. Each reset is followed by reads of SYMBOLS, IMPULSES and STATUS, which must show no decision, and by a symbol on every eighth carrier. Then rst_n between two pclk edges in each of the first three pclk cycles of a read and of a write, and one and two edges before the setup cycle of each: PSLVERR, with pready low until the third rising pclk edge after the fall and high from it. Last, rst_n for 100 ns in scan capture (see below), after the four counters, IMP_THRESH, IMP_COUNT, FORGET, COV_INIT, LLR_SCALE and MASK7 have been written away from their reset values and an apply has been left pending. |
 | apb_reset | `+test=apb_reset` | presetn alone for 100 ns with no access and in each of the first seven pclk cycles of a write and of a read, with traffic running undisturbed and an access in the first pclk cycle after presetn rises. |
 | reset_cross | `+test=reset_cross` | presetn, rst_n and both together, each in every pclk cycle of a write and of a read, with random register contents and a randomly shifted pclk phase. Afterwards the register holds a value the rules allow, and the next accesses return their own data. |
 | apb | `+test=apb` | Reset values, every writable bit, read-only STATUS, unmapped and misaligned addresses, APPLY and INIT in CTRL, saturation of all four counters, and a write of FRAME_ERRORS against a framing error in every cycle. |
 | masked_start | `+test=masked_start` | Carriers 0 to F-1 masked (F = 1, 37, 300, 510, 511), a symbol on consecutive cycles, and the next one's carrier 0 1 to 8 cycles after its carrier 511, with carriers below F at once and every other carrier k after the latest write-back of the active carriers up to k. Every carrier 0 is taken: no OVERRUNS, and each symbol decided. |
 | spacing | `+test=spacing` | Carriers 6 and 6.4 cycles apart, single carriers at random gaps of 1 to 40 cycles, 40 cycles apart, and a lone carrier 511 after a pause of 1000 cycles, whose decision and LLR words must not wait for the next symbol. |
 | bad_llr | `+test=bad_llr` | Not a bench run. It is the apb run with one bit of its only expected LLR word flipped, and the bench must end with BENCH FAIL on it. |
+
+In scan capture test_mode is high and scan_en low, so the clocks and clock gates run as in functional mode and the core reset follows rst_n past its synchronizer. chan_ready, which is high before the reset, must be low 1 ns after rst_n falls, before any clk edge. test_mode falls 3 clk edges after rst_n rises, when the synchronizer has released the core as well, and the reads that follow in functional mode must return the reset values, with INIT_BUSY and CTRL.INIT set by the sweep.
 
 The stall starts right after the first LLR word of the symbol is taken. N is the specification's longest lossless stall for a stall placed there, with every carrier active and the product's timing.
 
@@ -56,5 +58,5 @@ The bench and the generator rely on these bounds. Those marked as the interface'
 | chan.hex | channel word: earliest cycle, deadline, random chan_valid, index, data |
 | llr.hex | expected word: mode (exact, either of two, or the one that follows an earlier choice), the reset that may cut it, symbol, index, last, deadline, data and other data |
 | apb.hex | access: start cycle, deadline, control (write, first cycle after a reset, allowed outcomes, comparison, injected reset and its pclk cycle and offset, setup cycle delay, pready edge after the rst_n fall, pclk stretch), address, write data, expected values, mask, reset length |
-| pulse.hex | reset pulse: cycle, which reset, offset and length |
+| pulse.hex | reset pulse: cycle, which reset (bit 0 presetn, bit 1 rst_n, bit 2 with test_mode high), offset and length |
 | stall.hex | llr_ready stall: the expected word after which it starts, and its length |
