@@ -259,7 +259,7 @@ handoff-lib-cases: $(HANDOFF)/mersey_nsd_tt_025C_1v80.lib $(HANDOFF_NETLISTS)
 # from run R28's hand-off models, the views of release 1.0 (make insertion-reference does
 # the same from build/handoff).
 INSERTION_REFERENCE = scripts/reference/insertion_1.0.tsv
-RELEASE ?= 1.1
+RELEASE ?= 1.1.1
 .PHONY: handoff-insertion handoff-insertion-cases insertion-reference
 handoff-insertion: $(HANDOFF_LIBS)
 	python3 scripts/insertion_delays.py --reference $(INSERTION_REFERENCE) $(RELEASE)=$(HANDOFF)

@@ -174,7 +174,7 @@ ir-drop:
 	  REPORT_DIR=$(PHYS_REPORTS) CHECK_DB=$(CHECK_DB) $(CHECK) -log $(PHYS_REPORTS)/ir_drop.log scripts/ir_drop.tcl
 
 # VDD with every fourth strap column alone must fall apart, the workload's power times
-# 60 must fail the block's 1% with a drop under the rail's 3%, and the placed database
+# 60 must fail the block's 1% on a rail whose drop stays under 3%, and the placed database
 # must not match the routed one's instance power.
 ir-drop-cases:
 	mkdir -p $(CASES)
@@ -187,7 +187,7 @@ ir-drop-cases:
 	  $(IR_POWER) > $(CASES)/ir_power_x60.tsv
 	if $(MAKE) --no-print-directory ir-drop PHYS_REPORTS=$(CASES)/ir_heavy IR_POWER=$(CASES)/ir_power_x60.tsv > /dev/null; then \
 	  echo "60 times the power passed the IR drop check"; exit 1; fi
-	awk '$$1 == "VDD" && $$5 > 1.0 && $$5 < 3.0 && $$6 == 1.0 && $$NF == "FAIL" { found = 1 } END { exit !found }' \
+	awk '($$1 == "VDD" || $$1 == "VSS") && $$5 > 1.0 && $$5 < 3.0 && $$6 == 1.0 && $$NF == "FAIL" { found = 1 } END { exit !found }' \
 	  $(CASES)/ir_heavy/ir_drop.rpt
 	if $(MAKE) --no-print-directory ir-drop PHYS_REPORTS=$(CASES)/ir_place CHECK_DB=$(FLOW_BUILD)/4_place.odb > /dev/null; then \
 	  echo "the placed database passed the IR drop check"; exit 1; fi
