@@ -3,10 +3,11 @@ Mersey-NSD integration notes
 
 These notes are for the chip team that places ``mersey_nsd`` beside the analog front
 end. The ports and registers are specified in ``doc/interface.rst``, and the plan
-(``doc/plan.rst``) gives the floorplan and clocking. Release 1.1 (run R39, the clean
-checkout's run of commit dda41b1) keeps release 1.0's geometry, which ``make
-handoff-compare`` finds equal, and changes the timing views and the power. Figures that
-differ are given for 1.1 with its run; figures named R28 are release 1.0's (commit
+(``doc/plan.rst``) gives the floorplan and clocking. Release 1.1.1 (run R43, commit
+c32f23a) repairs two design bugs of release 1.1 (run R39, commit dda41b1). Both keep
+release 1.0's geometry, which ``make handoff-compare`` finds equal, and change the
+timing views and the power. Figures that differ are given for 1.1.1 with its run;
+figures named R39 are release 1.1's, and those named R28 release 1.0's (commit
 f2fd43f), whose hand-off views equal those of run R29.
 
 Outline and pins
@@ -66,37 +67,38 @@ Clock latency and skew
 ----------------------
 
 The insertion delay from the clk pin to the registers and macros, and the skew between
-them, at each corner of the routed database of release 1.1 (run R39), with the
+them, at each corner of the routed database of release 1.1.1 (run R43), with the
 insertion of the Liberty models and the skew of ``make clock-skew`` on the flow's
 nominal extraction and on the maximum extraction of the hand-off SPEF:
 
 ================  =====================  =====================  =====================
 Corner            clk insertion (ns)     pclk insertion (ns)    core skew (ns)
 ================  =====================  =====================  =====================
-ss_100C_1v60      5.637 to 6.205         1.216 to 1.253         0.441, 0.596 (max)
-tt_025C_1v80      3.166 to 3.470         0.689 to 0.703         0.268, 0.365 (max)
-ff_n40C_1v95      2.098 to 2.301         0.464 to 0.472         0.193, 0.255 (max)
+ss_100C_1v60      5.490 to 5.840         1.228 to 1.257         0.346, 0.367 (max)
+tt_025C_1v80      3.079 to 3.290         0.699 to 0.707         0.214, 0.223 (max)
+ff_n40C_1v95      2.046 to 2.178         0.471 to 0.479         0.149, 0.153 (max)
 ================  =====================  =====================  =====================
 
-Release 1.1 changes these views, though not the geometry. Its models against release
-1.0's (run R28), as ``make handoff`` prints them with ``scripts/insertion_delays.py``
-and ``scripts/reference/insertion_1.0.tsv``:
+Release 1.1.1 changes these views again, though not the geometry. Its models against
+release 1.0's (run R28), as ``make handoff`` prints them with
+``scripts/insertion_delays.py`` and ``scripts/reference/insertion_1.0.tsv``, and
+release 1.1's (run R39):
 
-============  ==============  ==============  ==============  ==============
-Corner        1.0 clk (ns)    1.0 pclk (ns)   1.1 clk (ns)    1.1 pclk (ns)
-============  ==============  ==============  ==============  ==============
-ss_100C_1v60  6.469 to 7.007  1.384 to 1.450  5.637 to 6.205  1.216 to 1.253
-tt_025C_1v80  3.605 to 3.947  0.789 to 0.832  3.166 to 3.470  0.689 to 0.703
-ff_n40C_1v95  2.374 to 2.603  0.534 to 0.560  2.098 to 2.301  0.464 to 0.472
-============  ==============  ==============  ==============  ==============
+============  ==============  ==============  ==============  ==============  ==============
+Corner        1.0 clk (ns)    1.0 pclk (ns)   1.1 clk (ns)    1.1.1 clk (ns)  1.1.1 pclk (ns)
+============  ==============  ==============  ==============  ==============  ==============
+ss_100C_1v60  6.469 to 7.007  1.384 to 1.450  5.637 to 6.205  5.490 to 5.840  1.228 to 1.257
+tt_025C_1v80  3.605 to 3.947  0.789 to 0.832  3.166 to 3.470  3.079 to 3.290  0.699 to 0.707
+ff_n40C_1v95  2.374 to 2.603  0.534 to 0.560  2.098 to 2.301  2.046 to 2.178  0.471 to 0.479
+============  ==============  ==============  ==============  ==============  ==============
 
 Release 1.0's core skew was 0.580, 0.359 and 0.259 ns at ss, tt and ff, on the nominal
-extraction alone. The clk insertion falls by 0.8 ns at ss, so a chip that drops 1.1 in
-place of 1.0 must time the block again with 1.1's views and SDC, whose port delays name
-their reference registers afresh. R39's hand-off views pass every read-back check, and
-``make handoff-compare`` finds its LEF abstract and pin order equal to 1.0's. (The
-models of run R37, the first full run of the 1.1 flow, which was not released, read
-5.742 to 6.499 ns at ss.)
+extraction alone, and release 1.1's 0.441 and 0.596 ns at ss on the nominal and maximum
+extraction. The latest clk arrival at ss is 0.37 ns earlier than 1.1's, so a chip that
+drops 1.1.1 in place of 1.1 or 1.0 must time the block again with 1.1.1's views and
+SDC, whose port delays name their reference registers afresh. R43's hand-off views
+pass every read-back check, and ``make handoff-compare`` finds its LEF abstract and pin
+order equal to 1.0's.
 
 The insertion delays are the rising minimum and maximum clock tree paths of the
 Liberty models, with the SPEF of the matching extraction corner. The skew is ``make
@@ -142,8 +144,9 @@ either rail. It feeds its grid where the chip's met5
 crosses the met4 straps. It takes the chip's met5 to be laid as the sky130hd platform
 lays its own: horizontal straps 1.6 um wide, 27.2 um apart per net, VDD 13.6 um above
 the block's bottom edge and VSS half a pitch above it, with a via4 at every crossing of
-a strap of the same net. On run R39 (release 1.1) the worst drop was 0.49 mV (0.027%) on
-VDD and 0.68 mV (0.038%) on VSS, with 76.5 mW in the block's grid; on run R28 (1.0) 0.48 mV
+a strap of the same net. On run R43 (release 1.1.1) the worst drop was 0.28 mV (0.016%)
+on VDD and 0.68 mV (0.038%) on VSS, with 75.6 mW in the block's grid; on run R39 (1.1)
+0.49 mV (0.027%) and 0.68 mV (0.038%) with 76.5 mW; on run R28 (1.0) 0.48 mV
 (0.027%) and 0.57 mV (0.032%) with 90.0 mW. With met5 ten times sparser (272 um, run R07) the
 drop was 1.76 mV and 1.29 mV, so the figure hardly depends on the chip's pitch.
 
@@ -210,10 +213,10 @@ pins on the tree.
 What stays open
 ---------------
 
-Sign-off's verdict on release 1.1 (run R39), as on release 1.0 (run R28), is SIGNOFF
-OPEN: ``signoff/pending`` lists what stays open with its reason. For the chip only its
-'tool:' rows of the SRAM supplies matter; 1.1's other open rows are its goals of cells,
-cell area and standard-cell power, which are the block's own. For the chip:
+Sign-off's verdict on release 1.1.1 (run R43), as on releases 1.1 (run R39) and 1.0
+(run R28), is SIGNOFF OPEN: ``signoff/pending`` lists what stays open with its reason.
+For the chip only its 'tool:' rows of the SRAM supplies matter; 1.1.1's other open rows
+are its goals of cells and cell area, which are the block's own. For the chip:
 
 * Sign-off's grid, macro-supply, IR-drop and LVS-open checks judge the block alone,
   where each SRAM ring is a separate piece until the chip's met5 lands on its bars. The

@@ -528,8 +528,9 @@ lies nearest the mean, so the port budgets count from the built tree's mean arri
 Every later stage reads the SDC the same way, on its own parasitics. R31's tree arrives
 6.30 to 6.39 ns after the pin at ss on the placement estimate, and its leaves' latest
 sinks 5.03 to 5.22 ns on the routed trunks of the trunk stage (nominal extraction). The
-integration notes (Clock latency and skew) give release 1.1's insertion, from run R39's
-Liberty models (5.637 to 6.205 ns at ss), beside 1.0's (design review, case K7).
+integration notes (Clock latency and skew) give release 1.1.1's insertion, from run
+R43's Liberty models (5.490 to 5.840 ns at ss), beside 1.1's and 1.0's (design review,
+case K7).
 
 Repair then works on the built tree. Design repair (slew, capacitance and fanout) comes
 first, and the tree database ``5_0_tree.odb`` is written after it. Setup repair follows
@@ -648,7 +649,8 @@ tree, and with offsets the balance runs up to six rounds, since a gate takes at 
 its stub limit a round. The table is generated and committed with its generator; a
 changed tree needs a routed run without it (remove the file) and the table made again.
 Release 1.1 (run R39) was built without a table: its routed skew at ss on the maximum
-extraction read 0.590 ns before the ECO rounds and 0.596 ns in the final layout. With
+extraction read 0.590 ns before the ECO rounds and 0.596 ns in the final layout, and
+release 1.1.1 (run R43, also without a table) read 0.367 ns there. With
 R38b's table (commit 4c6a7c9) the trunk stage of trial R38d took six rounds, and its
 routed skew read 0.474 ns on the same extraction; that table is not on main, since no
 full run has been made with it.
@@ -1007,7 +1009,7 @@ word, impulse_flag, the counters, STATUS and every APB response. Its twelve runs
 about 10 s in Verilator, and ``tests/cases/README.md`` lists what each covers. The same
 runs pass with 13 and 14 pool multipliers (``scripts/bench_multipliers.sh``).
 
-Sign-off's coverage and mutant checks pass: 99.6% of lines and 99.0% of branches, and
+Sign-off's coverage and mutant checks pass: 99.6% of lines and 99.4% of branches, and
 28 of 30 mutants caught over all modules and 19 of 20 in control logic. Three mutants
 survive, and each was shown by reasoning, and by running the bench on it, to change no
 output:

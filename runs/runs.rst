@@ -90,6 +90,10 @@ R39    global rt.  aeb25ed          -0.172     -2.109      +0.124     0         
 R39    routed      aeb25ed          -0.212     -1.139      -0.001     0         0      --          --
 R39    ECO size    aeb25ed          +0.053     0.000       +0.054     0         --     --          --
 R39    sign-off    aeb25ed          +0.053     0.000       +0.054     0         0      0.95        108,479
+R42    after rep.  61370d8          -0.045     -0.282      +0.115     0         --     --          --
+R42    sign-off    61370d8          +0.089     0.000       +0.065     0         0      0.95        108,327
+R43    ECO split   61370d8          +0.089     0.000       +0.065     0         0      --          --
+R43    sign-off    61370d8          +0.089     0.000       +0.065     0         0      0.95        108,333
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -188,7 +192,13 @@ database (``r37_release_1_1.rst``). R38a to R38d are trials of the trunk stage o
 tree, with signal keep-outs beside the trunks and coupling offsets per leaf, each taken
 through detailed routing (R38c stopped in the trunk stage), read by the skew at ss on
 the routed database (``r38_trunk_coupling_trials.rst``). R39 is ``make signoff`` of
-commit dda41b1 from a clean checkout, release 1.1 (``r39_release_1_1.rst``).
+commit dda41b1 from a clean checkout, release 1.1 (``r39_release_1_1.rst``). R40 and R41
+are ``make signoff`` of commits 253ee47 and 918e4c5 from a clean checkout, each stopped
+in or after the trunk stage, and R42 that of commit 61370d8, which failed sign-off's
+electrical check on one net (``r40_r42_repairs_of_1_1.rst``; its global-route row is
+after the repair, hold there at ff). R43 takes R42's build on from its size round with
+the last split round of commit c8c95f6 and signs it off at commit c32f23a, release
+1.1.1, and R43c rebuilds it from a clean checkout of c8c95f6 (``r43_release_1_1_1.rst``).
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
@@ -204,7 +214,8 @@ and R29), ``r28_clean_checkout.rst`` (R28, release 1.0), ``r30_mapping_trials.rs
 (R30), ``r31_clock_tree_trial.rst`` (R31),
 ``r32_antenna_margin_trials.rst`` (R32), ``r33_first_routing_of_1_1.rst`` (R33, R35
 and R36), ``r34_goal_trials.rst`` (R34), ``r37_release_1_1.rst`` (R37),
-``r38_trunk_coupling_trials.rst`` (R38a to R38d), ``r39_release_1_1.rst`` (R39). Pictures:
+``r38_trunk_coupling_trials.rst`` (R38a to R38d), ``r39_release_1_1.rst`` (R39),
+``r40_r42_repairs_of_1_1.rst`` (R40 to R42), ``r43_release_1_1_1.rst`` (R43 and R43c). Pictures:
 ``r03_placed.png`` (R03a), ``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to
 met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
 ``r19_placed.png`` and ``r19_routed.png`` (R19), ``r23_routed.png`` and
@@ -212,7 +223,8 @@ met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
 (R24), ``r25_routed.png`` and ``r25_routed_small.png`` (R25), ``r29_routed.png`` and
 ``r29_routed_small.png`` (R29, the same GDS as R28's but for its dates),
 ``r37_routed.png`` and ``r37_routed_small.png`` (R37), ``r39_routed.png`` and
-``r39_routed_small.png`` (R39, release 1.1; ``scripts/routed_picture.py`` on its GDS).
-``signoff.csv`` is generated: ``signoff run --record`` wrote it in run R39's sign-off
-(release 1.1); release 1.0's was written by run R29's second sign-off run, and R28's
-wrote the same.
+``r39_routed_small.png`` (R39, release 1.1), ``r43_routed.png`` and
+``r43_routed_small.png`` (R43, release 1.1.1), each by ``scripts/routed_picture.py`` on
+its GDS. ``signoff.csv`` is generated: ``signoff run --record`` wrote it in run R43's
+sign-off (release 1.1.1); release 1.1's was written by R39's, and release 1.0's by run
+R29's second sign-off run (R28's wrote the same).
