@@ -48,9 +48,12 @@ database.
 
 Run R43c checks that R43 is what a clean checkout builds. It is ``make gds spef`` in
 a new clone of commit c8c95f6 with an empty build folder and home folder, started at
-04:13 UTC beside R43. Its synthesized netlist and its floorplan, grid, placement, tree and
-clock tree databases equal R42's byte for byte (``cmp``); the later stages were still
-running when this record was written.
+04:13 UTC beside R43, and it ended at 08:20 UTC with exit status 0. Its synthesized
+netlist and every database from the floorplan to ``6_final.odb`` (the ECO rounds 5_4
+to 5_9 among them), ``6_final.def`` and ``6_final.v`` equal those that R43 signed off,
+byte for byte (``cmp``). ``6_final.spef`` differs only in its ``*DATE`` line, and
+``6_final.gds`` only in the dates of its library and structure records (a record-by-record
+comparison with those dates left out). Sign-off itself was not run on R43c's folder.
 
 Results
 -------
@@ -110,7 +113,9 @@ VDD and 2.261% on VSS, so it now fails on whichever rail lies between 1% and 3% 
 ff2cf7f); before, it looked for VDD alone. ``make bench-multipliers`` passed 24 of 24
 with the new core_reset run.
 
-Not done or not checked: ``signoff run --release`` (its bars allow nothing open); a
-CI dry run after commit 61370d8 (the changes since touch the bench, which the sign-off
-function checks passed, and nothing that CI's flow runs up to placement reads); R43
-from an empty build folder, for which R43c stands in as far as it has run.
+A CI dry run (``bash .ci/run`` in a clean clone of commit c159663, empty home folder,
+beside R43c) passed 12 of 12 in 89 minutes.
+
+Not done or not checked: ``signoff run --release`` (its bars allow nothing open); R43
+from an empty build folder, for which R43c stands in (the same GDS, databases and
+SPEF apart from dates).

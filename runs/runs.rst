@@ -198,7 +198,8 @@ in or after the trunk stage, and R42 that of commit 61370d8, which failed sign-o
 electrical check on one net (``r40_r42_repairs_of_1_1.rst``; its global-route row is
 after the repair, hold there at ff). R43 takes R42's build on from its size round with
 the last split round of commit c8c95f6 and signs it off at commit c32f23a, release
-1.1.1, and R43c rebuilds it from a clean checkout of c8c95f6 (``r43_release_1_1_1.rst``).
+1.1.1, and R43c rebuilds it from a clean checkout of c8c95f6 to the same databases and
+GDS (``r43_release_1_1_1.rst``).
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,

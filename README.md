@@ -81,8 +81,8 @@ Weak points of release 1.1.1, listed:
 
 - R43 is not a run from an empty build folder. It is R42's clean build taken on from
   the size round by the commit that adds the last split round (`runs/r43_release_1_1_1.rst`).
-  A clean build of commit c8c95f6 (run R43c) gave the same netlist and databases,
-  byte for byte, through the clock tree stage; the later stages were not compared.
+  A clean build of commit c8c95f6 (run R43c, `make gds spef`) gave the same netlist,
+  databases and DEF byte for byte, and the same GDS and SPEF apart from their dates.
 - The last split round repairs no timing, and its routing can move setup. In R43 it
   touched 8 nets and setup stayed at +0.089 ns, but no round after it would mend a
   miss.
@@ -261,7 +261,7 @@ Verilator, KLayout, Icarus Verilog, Python 3 and the sky130A kit in `$PDK_ROOT`
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command (75 minutes from a clean clone of commit 61370d8 here, with an empty home folder, beside run R42; 12 passed, 0 failed): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the routing-DEF, trunk-geometry and clock-leaf-offset cases; the flow through placement; the reset crossing check and its bad input on the placed database; sign-off's early run on the placed database; the floorplan and scan check, and the floorplan and constraint checks on their bad inputs (a turned and a moved macro among them) |
+| `bash .ci/run` | the test command (89 minutes from a clean clone of commit c159663 here, with an empty home folder, beside run R43c; 12 passed, 0 failed): sign-off's lock, design, bench, coverage and mutants; the decision latency and four-state checks and their bad inputs; the routing-DEF, trunk-geometry and clock-leaf-offset cases; the flow through placement; the reset crossing check and its bad input on the placed database; sign-off's early run on the placed database; the floorplan and scan check, and the floorplan and constraint checks on their bad inputs (a turned and a moved macro among them) |
 | `make signoff` | the whole flow from the committed files to GDS, `signoff run` with `--record`, then the project's own checks below; outside CI |
 | `make synth floorplan pdn place cts clock-route grt route eco final gds spef` | the flow, stage by stage, into `build/flow/` (`eco` runs the three repair ECO rounds, the split round, the size round and the last split round; `ROUTE_END_ITER=` bounds the detailed router's rounds) |
 | `make handoff`, `make handoff-check`, `make handoff-cases` | the hand-off views and their read-back; each read-back check on its bad input |
