@@ -116,6 +116,30 @@ with the new core_reset run.
 A CI dry run (``bash .ci/run`` in a clean clone of commit c159663, empty home folder,
 beside R43c) passed 12 of 12 in 89 minutes.
 
-Not done or not checked: ``signoff run --release`` (its bars allow nothing open); R43
-from an empty build folder, for which R43c stands in (the same GDS, databases and
-SPEF apart from dates).
+Run R44: make signoff from a clean checkout
+-------------------------------------------
+
+R44 is ``make signoff`` in a new clone of commit c159663 (the flow and bench of
+c32f23a, the IR case of ff2cf7f and the release's docs) with an empty build folder and
+an empty home folder, from 14:46 to 18:42 UTC with no other run beside it, exit status
+0. GDS and SPEF were written at 17:49, sign-off ended at 18:25, and the own checks
+took the rest.
+
+Every database from ``1_synth.v`` to ``6_final.odb``, ``6_final.def`` and
+``6_final.v`` equals R43c's, and so R43's, byte for byte (``cmp``); the GDS and SPEF
+differ only in their dates, as for R43c. Sign-off (signoff 1.6d) gave **SIGNOFF OPEN**,
+24 passed, open macros, grid, ir, lvs and goals. Its report differs from R43's only in
+the checks' times, the folder names in its notes, the GDS hash (the dates) and the text
+of the two goal rows, which c159663 brought to R43's figures; every figure and item
+verdict is R43's. ``runs/signoff.csv``, written again by its ``--record``, is unchanged.
+The own checks gave R43's figures: manufacturability 0 exceptions (501 trunks, 15,839
+padded cells, 821 tracks), clock skew 0.346/0.214/0.149 ns, clock slew 0.473 ns over
+13,726 pins, utilization 44.4% starting and 47.7% final, IR 0.28 mV (0.016%) on VDD and
+0.68 mV (0.038%) on VSS against 1%, the reset crossing at u_core_alive.first_stage
+alone, scan shift on all eight chains in Verilator and Icarus, decision latency 8
+cycles in all six slot phases, and four-state 739 edges with 0 failures.
+``make handoff`` in the same clone (18:49 to 18:57 UTC) built and read back every view,
+``make handoff-compare`` found them equal to 1.0's, and the Liberty insertion delays are
+R43's (clk 5.490 to 5.840 ns at ss, 2.046 to 2.178 ns at ff).
+
+Not done or not checked: ``signoff run --release`` (its bars allow nothing open).

@@ -94,6 +94,7 @@ R42    after rep.  61370d8          -0.045     -0.282      +0.115     0         
 R42    sign-off    61370d8          +0.089     0.000       +0.065     0         0      0.95        108,327
 R43    ECO split   61370d8          +0.089     0.000       +0.065     0         0      --          --
 R43    sign-off    61370d8          +0.089     0.000       +0.065     0         0      0.95        108,333
+R44    sign-off    61370d8          +0.089     0.000       +0.065     0         0      0.95        108,333
 =====  ==========  ===============  =========  ==========  =========  ========  =====  ==========  =======
 
 Figures marked * are the synthesized count, since that database was not kept. R02 was a sign-off check of the R01 power grid (macros and grid), not a flow run.
@@ -199,7 +200,8 @@ electrical check on one net (``r40_r42_repairs_of_1_1.rst``; its global-route ro
 after the repair, hold there at ff). R43 takes R42's build on from its size round with
 the last split round of commit c8c95f6 and signs it off at commit c32f23a, release
 1.1.1, and R43c rebuilds it from a clean checkout of c8c95f6 to the same databases and
-GDS (``r43_release_1_1_1.rst``).
+GDS. R44 is ``make signoff`` of commit c159663 from a clean checkout, with the same
+databases, verdict and figures (``r43_release_1_1_1.rst``).
 
 Records: ``r01_first_synthesis.rst``, ``r02_macro_grid_floorplan.rst``,
 ``r03_multiplier_and_mapping.rst``, ``r04_ci_placement.rst``,
@@ -216,7 +218,7 @@ and R29), ``r28_clean_checkout.rst`` (R28, release 1.0), ``r30_mapping_trials.rs
 ``r32_antenna_margin_trials.rst`` (R32), ``r33_first_routing_of_1_1.rst`` (R33, R35
 and R36), ``r34_goal_trials.rst`` (R34), ``r37_release_1_1.rst`` (R37),
 ``r38_trunk_coupling_trials.rst`` (R38a to R38d), ``r39_release_1_1.rst`` (R39),
-``r40_r42_repairs_of_1_1.rst`` (R40 to R42), ``r43_release_1_1_1.rst`` (R43 and R43c). Pictures:
+``r40_r42_repairs_of_1_1.rst`` (R40 to R42), ``r43_release_1_1_1.rst`` (R43, R43c and R44). Pictures:
 ``r03_placed.png`` (R03a), ``r04_placed.png`` (R04), ``r07_routed.png`` (R07, met1 to
 met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
 ``r19_placed.png`` and ``r19_routed.png`` (R19), ``r23_routed.png`` and
@@ -227,5 +229,5 @@ met4 of the GDS), ``r12_placed.png`` (R12), ``r14_placed.png`` (R14),
 ``r39_routed_small.png`` (R39, release 1.1), ``r43_routed.png`` and
 ``r43_routed_small.png`` (R43, release 1.1.1), each by ``scripts/routed_picture.py`` on
 its GDS. ``signoff.csv`` is generated: ``signoff run --record`` wrote it in run R43's
-sign-off (release 1.1.1); release 1.1's was written by R39's, and release 1.0's by run
+sign-off (release 1.1.1), and R44's wrote the same; release 1.1's was written by R39's, and release 1.0's by run
 R29's second sign-off run (R28's wrote the same).

@@ -27,6 +27,13 @@ and so do the project's own checks and the hand-off read-back. Releases 1.1 (run
 commit dda41b1) and 1.0 (run R28, commit a666273) are described below and are rebuilt
 from their own commits.
 
+Run R44 repeats release 1.1.1 from a clean checkout: `make signoff` in a clean clone of commit
+c159663 (1.1.1's flow and bench, with the release's docs) with an empty build folder
+and an empty home folder. It built R43's databases, DEF and netlist byte for byte and
+the same GDS and SPEF apart from their dates, and sign-off gave the same verdict,
+SIGNOFF OPEN with 24 passed, and the same figures; every own check passed with R43's
+figures, and `make handoff` after it passed with R43's insertion delays.
+
 ## Targets and results
 
 | Target | Specification | Release 1.1.1 (run R43, commit c32f23a) | Release 1.1 (run R39, commit dda41b1) | Release 1.0 (run R28, commit f2fd43f) |
@@ -79,10 +86,11 @@ the block's 1%; `make reset-crossing` passes.
 
 Weak points of release 1.1.1, listed:
 
-- R43 is not a run from an empty build folder. It is R42's clean build taken on from
-  the size round by the commit that adds the last split round (`runs/r43_release_1_1_1.rst`).
-  A clean build of commit c8c95f6 (run R43c, `make gds spef`) gave the same netlist,
-  databases and DEF byte for byte, and the same GDS and SPEF apart from their dates.
+- R43 itself is not a run from an empty build folder. It is R42's clean build taken on
+  from the size round by the commit that adds the last split round
+  (`runs/r43_release_1_1_1.rst`). Runs R43c (`make gds spef` at c8c95f6) and R44
+  (`make signoff` at c159663), each from an empty build folder, built the same
+  databases and GDS, and R44's sign-off and own checks gave R43's verdict and figures.
 - The last split round repairs no timing, and its routing can move setup. In R43 it
   touched 8 nets and setup stayed at +0.089 ns, but no round after it would mend a
   miss.
@@ -160,8 +168,9 @@ Before and after (sign-off's figures of R39 and R43):
 
 To rebuild 1.1.1: clone the repository at commit c32f23a, keep `build/` empty, and
 run `make signoff`, then `make handoff`. At the pinned thread counts (the flow 8, the
-detailed router 10, sign-off 8), R42's build of the same stages took 3 hours 31
-minutes to GDS, and R43's sign-off 48 minutes.
+detailed router 10, sign-off 8), `make signoff` took 3 hours 56 minutes in run R44
+(a clean clone of commit c159663, with the same flow and bench): 3 hours 2 minutes to
+GDS and SPEF, 36 minutes of sign-off and 17 of the own checks.
 
 ## Release 1.1
 
